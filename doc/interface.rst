@@ -11,31 +11,31 @@ registers show, and the testbenches check against it.
 Top-level ports
 ---------------
 
-======================  =====  ======  ==========  =========================================
-Port                    Dir    Width   Clock       Meaning
-======================  =====  ======  ==========  =========================================
-``clk``                 in     1                   datapath clock, 943 ps
-``rst_n``               in     1       async       ``clk`` domain reset, active low
-``in_valid``            in     1       ``clk``     a cell is on ``in_data`` this cycle
-``in_data``             in     128     ``clk``     input cell word
-``inj_valid``           in     1       ``clk``     an injection word is on ``inj_data``
-``inj_data``            in     64      ``clk``     injection word
-``inj_ready``           out    1       ``clk``     the cluster takes ``inj_data`` this cycle
-``out_valid``           out    1       ``clk``     a cell is on ``out_data`` this cycle
-``out_data``            out    128     ``clk``     output cell word, four steps on
-``cfg_clk``             in     1                   register port clock, 8 ns
-``cfg_rst_n``           in     1       async       ``cfg_clk`` domain reset, active low
-``reg_req``             in     1       ``cfg_clk`` four-phase request
-``reg_write``           in     1       ``cfg_clk`` 1 for a write, 0 for a read
-``reg_addr``            in     12      ``cfg_clk`` register word address
-``reg_wdata``           in     32      ``cfg_clk`` write data
-``reg_ack``             out    1       ``cfg_clk`` four-phase acknowledge
-``reg_rdata``           out    32      ``cfg_clk`` read data, valid while ``reg_ack`` is high
-``scan_en``             in     1                   scan shift enable
-``test_mode``           in     1                   bypasses the reset synchronizers
-``scan_in``             in     5                   scan chain inputs
-``scan_out``            out    5                   scan chain outputs
-======================  =====  ======  ==========  =========================================
+======================  =====  ======  ============  =========================================
+Port                    Dir    Width   Clock         Meaning
+======================  =====  ======  ============  =========================================
+``clk``                 in     1                     datapath clock, 943 ps
+``rst_n``               in     1       async         ``clk`` domain reset, active low
+``in_valid``            in     1       ``clk``       a cell is on ``in_data`` this cycle
+``in_data``             in     128     ``clk``       input cell word
+``inj_valid``           in     1       ``clk``       an injection word is on ``inj_data``
+``inj_data``            in     64      ``clk``       injection word
+``inj_ready``           out    1       ``clk``       the cluster takes ``inj_data`` this cycle
+``out_valid``           out    1       ``clk``       a cell is on ``out_data`` this cycle
+``out_data``            out    128     ``clk``       output cell word, four steps on
+``cfg_clk``             in     1                     register port clock, 8 ns
+``cfg_rst_n``           in     1       async         ``cfg_clk`` domain reset, active low
+``reg_req``             in     1       ``cfg_clk``   four-phase request
+``reg_write``           in     1       ``cfg_clk``   1 for a write, 0 for a read
+``reg_addr``            in     12      ``cfg_clk``   register word address
+``reg_wdata``           in     32      ``cfg_clk``   write data
+``reg_ack``             out    1       ``cfg_clk``   four-phase acknowledge
+``reg_rdata``           out    32      ``cfg_clk``   read data, valid while ``reg_ack`` is high
+``scan_en``             in     1                     scan shift enable
+``test_mode``           in     1                     bypasses the reset synchronizers
+``scan_in``             in     5                     scan chain inputs
+``scan_out``            out    5                     scan chain outputs
+======================  =====  ======  ============  =========================================
 
 There is no back-pressure on the cell streams. A transfer happens on
 ``inj_data`` in every cycle in which both ``inj_valid`` and ``inj_ready`` are
@@ -88,7 +88,7 @@ at distance two::
     S     = 16*sum(d1) - sum(d2) - 60*p0                (12 h² times the Laplacian, 27 bits)
     r_l'  = sat20((16*a_l*r_l + b_l*S) >>> 20)           for l < MECHANISMS
     R     = sum of r_l' over the mechanisms
-    c     = (v2 * 10923) >> 15                            (v2 / 12, 15 bits unsigned)
+    c     = (v2 * 10923) >> 15                            (v2 / 12 in units of 2**-18, 15 bits)
     u     = 2*p0 - p_prev + ((c * (S + 12*R)) >>> 18)
     p'    = sat20(u)
     p_out = sat20(p' + amplitude)                        when an injection entry matches, else p'
@@ -208,7 +208,8 @@ The port is a four-phase handshake on ``cfg_clk``. You set ``reg_write``,
 ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high (zero after
 a write). You then lower ``reg_req``, and the port lowers ``reg_ack``. You may
 raise ``reg_req`` again once ``reg_ack`` is low. Every access is performed in
-the ``clk`` domain, exactly once.
+the ``clk`` domain, exactly once, within four ``cfg_clk`` cycles of the edge
+that samples ``reg_req`` high, and before ``reg_ack`` rises.
 
 Register map
 ~~~~~~~~~~~~
@@ -316,7 +317,7 @@ Port                   Dir    Width   Meaning
 ``out_pad``            out    1       ``in_pad`` of that cell
 ``out_data``           out    128     cell word, one step on
 ``cfg_in_valid``       in     1       a configuration write
-``cfg_in_addr``        in     8       [4:2] class, [1:0] mechanism
+``cfg_in_addr``        in     8       [4:2] class, [1:0] mechanism, [7:5] ignored
 ``cfg_in_data``        in     32      [15:0] ``a``, [31:16] ``b``
 ``cfg_out_valid``      out    1       the write, one cycle later, to the next tile
 ``cfg_out_addr``       out    8

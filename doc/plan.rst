@@ -1,0 +1,437 @@
+Design of prop_cluster
+======================
+
+The cluster advances a 2D pressure field by four time steps in one pass. Cells
+enter from the west at up to one per ``clk`` cycle, pass through four copies of
+the hardened partition ``prop_tile`` placed in a row, and leave from the east.
+Each tile applies one step of the acoustic update with generalized standard
+linear solid attenuation, and its output word is a valid input word for the
+next tile. The top level, ``prop_cluster``, holds the four tiles and its own
+input stage, output stage, injection unit, register port and register file. The
+kit is ASAP7, and ``clk`` runs at 943 ps.
+
+You will find the ports, the cell and injection words, the arithmetic, the
+register map and the behaviour of each reset in *Interface of prop_cluster*.
+This page describes how the design is built to meet it.
+
+One parameter sets the size. ``MECHANISMS`` is the number of relaxation
+mechanisms, from 1 to 3, and the design is built with 2. You select it with the
+define ``PROP_MECHANISMS``. Each mechanism adds one memory variable to the
+stream, two multipliers to each tile and one center-delay macro to each tile.
+The word layout does not change with it.
+
+Data flow
+---------
+
+The cell stream runs straight from west to east. The input stage registers
+the west port, counts rows and columns against ``STRIP_COLUMNS`` and drives
+tile 0. Each tile drives the next one directly across a channel, with no top
+register in between. The output stage registers tile 3 and drives the east
+port. Injection entries and the reset reach each tile from the south, and
+configuration writes enter tile 0 and are forwarded east by each tile.
+
+=================  ======================================================================
+Top unit           Function
+=================  ======================================================================
+input stage        three register stages from the west port to tile 0, strip counters,
+                   ``in_sof`` on the first cell of each strip, drop counting, and the pad
+                   strip of a drain
+output stage       three register stages from tile 3 to the east port, drops pads, and
+                   counts ``OUT_CELLS`` and ``OUT_STRIPS``
+injection unit     writes the injection stream into two ping-pong buffers, serves the
+                   prefetch queue of each tile round robin against its credits, and
+                   applies ``SHOT_SCALE``
+register port      the four-phase handshake on ``cfg_clk`` and its crossing to ``clk``
+register file      the registers and counters of the ``clk`` domain, and the source of
+                   the configuration chain
+=================  ======================================================================
+
+=======================  ================================================================
+Tile unit                Function
+=======================  ================================================================
+pressure window          holds p of the four prior columns at each row and forms the
+                         fourth-order star stencil with shifts and adds
+center delay             delays ``p_prev``, the memory variables, ``v2``, ``q`` and the
+                         ``sof`` and ``pad`` flags by 258 cells
+memory-variable update   one update per mechanism with coefficients from the Q-class table
+pressure update          the saturating pressure update
+injection match          a two-entry prefetch queue matched against the cell being updated
+configuration node       registers the configuration bus, writes this tile's Q-class
+                         table and forwards the bus east
+=======================  ================================================================
+
+Tile pipeline
+-------------
+
+A tile updates cell (c, y) when input cell (c+2, y+2) arrives, which is 258 cells
+later (two columns of 128 cells and two rows). The window macros return the four
+prior columns at the row of the arriving cell, a short shift register delays each
+column tap by two cells, and a vertical shift register holds the centre column for
+the north and south taps. The center delay is matched to the same 258 cells, so
+every field of a cell meets its stencil result in the pressure update.
+
+The table counts ``clk`` cycles from the cycle in which cell k+258 is presented at
+the tile input. Cell k is then presented at the tile output in cycle 14.
+
+=====  ===========================  ====================================================
+Cycle  Register                     Contents
+=====  ===========================  ====================================================
+1      input port                   ``in_*`` of cell k+258
+2      window read                  the four prior columns at the input row, registered
+                                    in the read port of the window macros
+3, 4   stencil adder tree           ``S`` of cell k in two levels of adds
+5-8    memory-variable update       products of ``a_l`` and ``b_l``, their sum, shift and
+                                    saturation, then ``R``
+9-12   pressure update              the product ``c*(S + 12*R)``, shift, the add of
+                                    ``2*p0 - p_prev``, and saturation
+13     injection add                ``p'`` plus a matched amplitude, saturated
+14     output port                  ``out_*`` of cell k
+=====  ===========================  ====================================================
+
+With gap-free input, cell k is therefore presented 258 + 14 = 272 cycles after it
+entered the tile. The specification allows 275 cycles a tile, which leaves three
+cycles a tile, and twelve over the cluster, as margin for later timing fixes.
+With the three input and three output stages of the top, the port-to-port latency
+is 3 + 4 x 272 + 3 = 1,094 cycles against the specification's 1,106.
+
+Everything indexed by cell (addresses, row and column counters, and the shift
+registers of the window) advances only on a valid cell. The stages after the
+window run in every cycle with a valid bit, and their clocks are gated by it.
+With gaps in the input, a tile therefore presents cell k 14 cycles after it takes
+cell k+258. The scale factor ``c`` depends only on ``v2``, so it is formed from the
+center delay output ahead of cycle 9 and does not lengthen the pressure stages.
+
+A drain pushes the last cells out with a pad strip. Tile 3 presents the last real
+cell when it has taken 258 more cells, and each tile ahead of it needs its own
+258, so 4 x 258 = 1,032 pad cells are needed. Eight columns give 1,024, so the pad
+strip has nine columns (1,152 cells). Pads advance every cell-indexed structure,
+belong to no segment and neither match nor retire injection entries. The output
+stage drops them.
+
+Memories
+--------
+
+All memories are the kit's fake macros behind the wrappers ``sram_2p_128x64`` and
+``sram_1p_256x64``. Read data is registered in the macro, with one cycle of read
+latency.
+
+================  ======================  ================  =====  ========================
+Memory            Macro                   Per tile          Top    Size
+================  ======================  ================  =====  ========================
+window            ``fakeregfile_128x64``  2                        8.36 x 33.6 um
+center delay      ``fakeregfile_128x64``  MECHANISMS + 1           8.36 x 33.6 um
+injection buffer  ``fakeram_256x64``                        2      16.72 x 42 um
+================  ======================  ================  =====  ========================
+
+The cluster holds 4 x (MECHANISMS + 3) + 2 macros, which is 18, 22 and 26 for 1, 2
+and 3 mechanisms.
+
+The window stores p of four prior columns, 4 x 20 = 80 bits per row, in the 128
+bits of its two macros, one 128-entry word per row. It is a read-modify-write at
+the row address of the arriving cell. The read is issued from the row counter, so
+the read data is registered at the macro before any arithmetic.
+
+The center delay holds 256 of its 258 cells in the macros, two cells to each of the
+128 words, and the last two cells in valid-qualified registers. Reads run one
+address ahead of writes, to avoid a read and a write of one address in the same
+cycle. A cell takes ``p_prev`` (20 bits), one 20-bit memory variable for each
+mechanism, ``v2`` (16), ``q`` (3) and the ``sof`` and ``pad`` flags, so 41 + 20 x
+MECHANISMS bits. The unused bits of a word are written as zero.
+
+==========  =============  ==============  ======  ===========
+MECHANISMS  Bits per cell  Bits per word   Macros  Word width
+==========  =============  ==============  ======  ===========
+1           61             122             2       128
+2           81             162             3       192
+3           101            202             4       256
+==========  =============  ==============  ======  ===========
+
+Each injection buffer has four 64-entry regions, one per step. Segment n is
+written to buffer n mod 2. The buffers are single-port, so a buffer serves one
+access a cycle, with the write ahead of the reads.
+
+Floorplan
+---------
+
+The figures below rest on the first estimates of cell area and are recomputed
+from the first synthesis. Every figure marked as an estimate is one of these.
+In the tile, utilization counts standard cells and macros together.
+
+Tile
+~~~~
+
+The tile is estimated at 27,000 cells. The floorplan assumes 3,300 um² of cells
+(about 30,000 cells of 0.11 um², which leaves 10% over the estimate for scan and
+repair) and, at 2 mechanisms, five macros of 8.36 x 33.6 um, which is 1,404.5 um².
+At 54% utilization the core needs (3,300 + 1,404.5) / 0.54 = 8,712 um² (estimate).
+
+Its shape follows from the block. Four tiles of width W and height H stand in a
+row between fixed regions that are 88 um wide in all (west region, three
+channels and east strip) and 12 um tall (south channel and north margin), and
+the block is 3.2 times as wide as it is tall::
+
+    (88 + 4*W) / (12 + H) = 3.2        W * H = 8,712 um²
+
+This gives a tile core of about 77.5 x 112.4 um (estimate). The east edge then
+holds three center-delay macros (100.8 um) with room to spare.
+
+==========  ===================================  ===================================
+MECHANISMS  West edge, pins facing east          East edge, pins facing west
+==========  ===================================  ===================================
+1           two window macros                    two center-delay macros
+2           two window macros                    three center-delay macros
+3           two window macros, and below them    three center-delay macros
+            the fourth center-delay macro
+==========  ===================================  ===================================
+
+When you build with 3 mechanisms, four center-delay macros would stack to
+134.4 um, more than the core height, so the fourth one stands on the west edge.
+The window macros are mirrored, because the pins of ``fakeregfile_128x64`` are
+all on its left edge. The macros stand flush with the core edge, because a row
+narrower than 14 um beside a macro gets no well tap. The stencil logic sits in the west, the multipliers in the
+middle, and the pressure update and output registers in the east, so the data
+runs in the same direction as the chain.
+
+The chain pins (``in_*``, ``cfg_in_*``, ``scan_in``) are placed on the west edge
+and their twins (``out_*``, ``cfg_out_*``, ``scan_out``) on the east edge at the
+same heights, so that each tile-to-tile hop is a straight wire. They use M4 where
+the edge is free and M6 over the macros. The injection pins are on the south edge
+in its west half, and ``clk``, ``rst``, ``scan_en`` and ``test_mode`` in the
+middle of the south edge. Every copy has the same pins in the same places.
+
+Top
+~~~
+
+::
+
+    +----------------------------------------------------------------+
+    | north margin                                                   |
+    +--------+--------+---+--------+---+--------+---+--------+-------+
+    | west   |        |   |        |   |        |   |        | east  |
+    | region | tile 0 |   | tile 1 |   | tile 2 |   | tile 3 | strip |
+    |        |        |   |        |   |        |   |        |       |
+    +--------+--------+---+--------+---+--------+---+--------+-------+
+    | south channel                                                  |
+    +----------------------------------------------------------------+
+
+The top is estimated at 15,000 cells of its own, 1,650 um² at 0.11 um² a cell,
+which need about 3,060 um² at 54%. Most of them stand in the west region beside
+the two injection buffers (2 x 702 um²) and the rest in the south channel and the
+east strip, so a west region of 40 x 112 um (4,480 um²) holds them (estimate).
+The west region holds the register port and register file in its north, the two
+injection buffers with their pins facing the injection unit, and the input stage
+against the west edge of tile 0.
+
+=============  ===========  =========================================================
+Region         Size         Reason
+=============  ===========  =========================================================
+west region    40 um        most of the top's own cells and the injection buffers
+tiles          4 x 77.5 um  one tile each
+channels       3 x 10 um    straight chain hops and the M7 straps, within the 12 um
+                            that the specification allows
+east strip     18 um        at least 14 um of usable rows for the output stage,
+                            after the 2 um halo of tile 3
+south channel  10 um        the per-tile registers and the clock trunk
+north margin   2 um         register port pins
+=============  ===========  =========================================================
+
+This gives a core of 40 + 4 x 77.5 + 3 x 10 + 18 = 398 um by 2 + 112.4 + 10 =
+124 um, which is 3.2:1 (estimate).
+
+The channels between tiles get no placement rows. A row there would be 6 um long
+after the halos of its two tiles and would get no well tap, so no cell may stand
+in a channel. The hops across a channel are about 10 um of wire from pin to pin
+and need neither buffers nor antenna diodes. The rows of the south channel run
+the length of the block and get taps as usual.
+
+The per-tile injection buses, their returned ``inj_ready`` and ``inj_late``
+pulses and the tile reset pass through one or two register stages in the south
+channel, the last of them next to the tile, so that no path between the top and
+a tile runs the length of the block. Tile 3 stands about 300 um from the
+injection unit.
+
+Clocks
+------
+
+=============  ==========  ============  ===============  ========================================
+Clock          Pin side    Period func   Period scan      Domain
+=============  ==========  ============  ===============  ========================================
+``clk``        south       943 ps        10 ns            datapath, tiles, register file,
+                                                          injection unit, all macros
+``cfg_clk``    north       8 ns          10 ns            register port only, asynchronous to
+                                                          ``clk``
+=============  ==========  ============  ===============  ========================================
+
+``clk`` enters at the middle of the south edge and runs as a balanced trunk in the
+south channel to the four tile clock pins. The four pins must be reached within 10
+ps of each other at every corner, so that a tile change made once holds in all
+four placements. The top balances its own registers, above all those that face a
+tile (input stage, injection registers, reset registers and output stage), to the
+internal registers of the tiles, that is to the tile pin plus the insertion delay
+of the routed tile at each corner, and not to the tile pins. Take that insertion
+delay from the views of the routed tile, because an abstract written before
+routing has a different latency and the top would then be balanced to the wrong
+value. The clock pins of the macros, in the tiles and at the top, hang on the
+register tree and are balanced with the registers around them, to avoid a
+separate macro tree whose arrival differs from that of the registers.
+
+Every clock gate is the kit's ICG behind the ``clock_gate`` wrapper, with its test
+enable on ``scan_en``. The tree is built to the 60 ps clock slew limit at the slow
+corner.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each one passes
+through a ``sync_2ff`` in its own domain and is then applied as a synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset. The top sends a
+registered ``rst`` to each tile from a register in the south channel next to it.
+Datapath registers are not reset. In ``test_mode`` the synchronizers are bypassed
+so that the pins control reset directly. Each domain also sees the reset of the
+other through a synchronizer, so that the register port can refuse a request
+while the logic behind it is in reset.
+
+Each reset must be held for four ``cfg_clk`` cycles (32 ns). The slower path is
+the ``cfg_clk`` side, which needs up to three cycles to carry an asynchronous edge
+through two flops, and the fourth cycle makes sure that both domains apply the
+reset together for at least one cycle. The ``clk`` side, including the tile reset
+registers, needs only a few ``clk`` cycles. What each reset does alone is given in
+*Interface of prop_cluster*, section Resets.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+===========  ===========  =============  ==========================
+Mode         ``scan_en``  ``test_mode``  Clocks
+===========  ===========  =============  ==========================
+``func``     0            0              ``clk`` 943 ps, ``cfg_clk`` 8 ns
+``shift``    1            1              both 10 ns
+``capture``  0            1              both 10 ns
+===========  ===========  =============  ==========================
+
+Full scan uses the ASAP7 SDFH cells, which have only a QN output, so the data
+inverts at every flop of a chain. Each tile has four chains from west to east,
+and each chain ends in a lockup latch, so that a tile-to-tile hop holds at any
+skew below half a shift period. The top has five chains.
+
+=======  ======================================================================
+Chain    Path
+=======  ======================================================================
+0 to 3   ``scan_in[i]``, the top's own ``clk`` flops ahead of the input stage,
+         the input stage, chain i of tiles 0 to 3 in order, the output stage,
+         ``scan_out[i]``
+4        the ``cfg_clk`` flops of the register port
+=======  ======================================================================
+
+No chain mixes clocks.
+
+Timing budgets
+--------------
+
+The port budgets of the top are the specification's. They count from the mean
+clock arrival at the port registers, and every minimum delay is 0.
+
+=============================  =========  ===========  =========
+Ports                          Direction  Clock        Max delay
+=============================  =========  ===========  =========
+``in_valid``, ``in_data``      input      ``clk``      380 ps
+``inj_valid``, ``inj_data``    input      ``clk``      420 ps
+``inj_ready``                  output     ``clk``      470 ps
+``out_valid``, ``out_data``    output     ``clk``      470 ps
+``reg_*``                      both       ``cfg_clk``  4 ns
+=============================  =========  ===========  =========
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R``. The loads are 2 fF on the input
+streams, 5 fF on the output stream and 4 fF elsewhere. The budget of
+``inj_ready`` is the project's own, set equal to that of the output stream. The
+paths between ``cfg_clk`` and ``clk`` and the paths from the reset pins are
+bounded to one ``clk`` period by ``set_max_delay -ignore_clock_latency``, with
+``set_false_path -hold``, and never by a clock group.
+
+The tile budgets belong to the project, and you must keep them when you
+change either level. They apply to every chain, injection and reset pin of the
+tile.
+
+========  ===========  ===========
+Pins      Max delay    Min delay
+========  ===========  ===========
+inputs    350 ps       0
+outputs   600 ps       -30 ps
+========  ===========  ===========
+
+The budgets add up across a hop. A tile output with 600 ps of output delay may
+change 943 - 30 - 600 = 313 ps after its clock edge, and the next tile is closed
+for an arrival at 350 ps, which leaves 37 ps for the wire across the channel and
+the skew between two tile clock pins (at most 10 ps). For hold, an output with
+-30 ps of minimum delay changes no earlier than 30 ps after its clock edge, and
+an input with a minimum delay of 0 holds for a change at the edge, so each hop
+keeps 30 ps of margin for skew between copies on top of the hold uncertainty. The
+injection and reset pins take the same budgets, because the top feeds them from
+registers next to each tile and reads the tile's injection outputs there.
+
+The scan pins at both levels have budgets of their own, 75% of the period for
+``scan_in`` and 30% for ``scan_out``, because a chain that ends in a lockup
+latch changes about half a period after the clock edge.
+
+SLVT cells stay at or under 35% of the cells at each level. The constraints that
+the flow reads leave ``scan_en`` and ``test_mode`` free, so that shift paths
+behind clock gates are timed and get hold repair in the flow and in the ECO. Only
+the sign-off mode files hold them by case analysis.
+
+Power
+-----
+
+A tile has M1 and M2 rails, M5 straps that also reach the M4 supply pins of the
+macros, and M6 straps that are the supply pins of the tile. The top has the same
+grid in its own regions, M7 straps over the whole block that land on the M6 pins
+of the tiles, and M8 and M9 straps. The block is fed at points on the M9 straps
+under each bump pad, and sign-off is given these points rather than every strap.
+Tiles route signals on M1 to M6 and the top on M1 to M7, and M8 and M9 carry only
+power.
+
+The static drop allowed on each rail is 3% of the supply, shared as 0.5% inside
+a tile and 2.5% at the top, because the drops of the two levels add. The macro
+figures below are the specification's estimates.
+
+========================  ============  ========================  ============
+Macro                     Power         Count at 2 mechanisms     Total
+========================  ============  ========================  ============
+``fakeregfile_128x64``    2.5 mW        20                        50 mW
+``fakeram_256x64``        4 mW          2                         8 mW
+========================  ============  ========================  ============
+
+At 2 mechanisms the macros alone draw about 58 mW over a core of 398 x 124 um,
+about 1.2 W/mm² (estimate). The bump pitch and the strap widths are sized from
+the power of the testbench workload once it is measured, and are not fixed yet.
+
+B0 provisions
+-------------
+
+The B0 stepping raises the hold uncertainty from 5 to 10 ps and cuts the data
+transition limit from 100 to 75 ps. The clock tree, the macros, the pins and the
+power grid are frozen, and at most 8% of the instances of each level may be
+touched. A0 keeps room for this in four ways.
+
+- A0 repairs data nets to 80 ps of transition, so that only nets between 75 and
+  80 ps remain for B0. A flop that drives four ``NAND2x1`` inputs over 5 um sees
+  about 4.6 fF and 82 ps, which is legal at 100 ps and not at 75 ps.
+- The 30 ps hold margin of the tile budgets stays in, so that the one tile change
+  of B0 holds in all four placements.
+- Along the pin edge of each macro a band of about 6 um is kept for the hold
+  buffers of A0.
+- Behind that band a hard keep-out of about 1.5 um is kept for B0 alone, and B0
+  removes it.
+
+The band and the keep-out are sized from the pin counts. The 64 ``wdata_in`` pins
+of ``fakeregfile_128x64`` span 9 um of its edge, about 7 pins per um. Each macro
+input needs about five hold buffers in A0 (estimate), and a ``BUFx2`` covers
+0.073 um², so the hold buffers take about 2.6 um² per um of edge. In a 6 um band
+that is a density of about 43%, while a 3 um band would be nearly full. For B0
+the keep-out allows two more ``BUFx2`` on each of the 144 data inputs of a macro
+(estimate), for the extra 5 ps of hold and the 75 ps transition limit. At half
+density along the 33.6 um pin edge that is 144 x 2 x 0.073 / (0.5 x 33.6) =
+1.25 um, rounded up to 1.5 um.
+
+The scope of B0 is measured on the routed databases of A0 as the nets over 75 ps
+and the hold endpoints that fail with 10 ps of uncertainty, and it must stay well
+under 8% of the instances of each level.
