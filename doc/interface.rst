@@ -150,10 +150,14 @@ word in a list that is not an end marker is dropped and counted in
 is read from the buffer: ``sat20((amp * SHOT_SCALE) >>> 12)``.
 
 With the spacing rule above, a list of a segment of ``n`` cells holds at most
-``min(63, n / 16)`` entries, and such a full list is always loaded in time when
-you send the words as soon as ``inj_ready`` allows and start the lists of a
-segment no later than the cycle in which the segment's first cell enters the
-cluster.
+``min(63, n / 16)`` entries. Because the words arrive in step order, the lists
+of segment ``n`` can only follow the step-3 list of segment ``n - 1``, whose
+region is freed when tile 3, about 816 cycles behind tile 0, takes the end
+marker of segment ``n - 3``. Full lists are therefore loaded in time when you
+send the words as soon as ``inj_ready`` allows and every two consecutive
+segments together hold at least 1,024 cells (8 columns). A run of shorter
+segments holds the stream back, and entries that reach their tile after its
+cell are dropped and counted as late.
 
 Matching in the tile
 ~~~~~~~~~~~~~~~~~~~~
