@@ -1,0 +1,16 @@
+# prop_cluster flow constraints
+
+# Define the clocks
+set clk_period 943
+create_clock -name clk -period $clk_period [get_ports clk]
+set cfg_period 8000
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+
+source [file join [file dirname [info script]] prop_cluster.tcl]
+
+# Constrain the test pins
+# scan_en and test_mode are left free here, so that the shift paths behind the clock gates are timed
+# and get hold repair. Both are static while the chip runs, so they take no input budget.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 0 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs

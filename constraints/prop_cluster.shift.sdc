@@ -1,0 +1,14 @@
+# prop_cluster scan shift mode
+
+# Define the clocks
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+set cfg_period 10000
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+
+# Set the test pins
+# Hold scan enable and test mode at 1 while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] prop_cluster.tcl]

@@ -1,0 +1,12 @@
+# prop_tile functional mode
+
+# Define the clock
+set clk_period 943
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Set the test pins
+# Hold scan enable and test mode at 0, as in operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] prop_tile.tcl]

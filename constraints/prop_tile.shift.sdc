@@ -1,0 +1,12 @@
+# prop_tile scan shift mode
+
+# Define the clock
+set clk_period 10000
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Set the test pins
+# Hold scan enable and test mode at 1 while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] prop_tile.tcl]
