@@ -1,0 +1,130 @@
+# prop_cluster implementation
+
+LEVEL ?= prop_tile
+PROP_MECHANISMS ?= 2
+NUM_THREADS ?= 4
+RTL_DIR ?= rtl
+BUILD_ROOT ?= build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export LEVEL PROP_MECHANISMS NUM_THREADS
+
+BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
+BLOCK_VIEW_DIR := $(BUILD_ROOT)/prop_tile
+include flow/$(LEVEL).mk
+export BUILD_DIR BLOCK_VIEW_DIR RTL_FILES MACRO_NAMES BLOCK_NAMES
+
+FLOW_SDC := constraints/$(LEVEL).flow.sdc
+export FLOW_SDC
+
+SETTINGS := flow/kit.tcl flow/settings/outline.tcl flow/settings/$(LEVEL).tcl flow/$(LEVEL).mk
+SESSION := flow/open.tcl $(SETTINGS) $(FLOW_SDC)
+STAMP := flow/stamp.sh
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+BLOCK_VIEWS := $(foreach block,$(BLOCK_NAMES),$(BLOCK_VIEW_DIR)/$(block).lef \
+  $(BLOCK_VIEW_DIR)/$(block)_slow.lib $(BLOCK_VIEW_DIR)/$(block)_fast.lib)
+
+# Run one stage with its log and run time: $(call stage,NAME,COMMAND)
+define stage
+	@mkdir -p $(LOGS)
+	@echo "[$(LEVEL)] $(1) started"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds s" >> $(BUILD_DIR)/runtimes.txt; \
+	if [ $$status -ne 0 ]; then \
+	  tail -n 25 $(LOGS)/$(1).log; \
+	  echo "[$(LEVEL)] $(1) FAILED after $$seconds s, log in $(LOGS)/$(1).log"; \
+	  exit 1; \
+	fi; \
+	echo "[$(LEVEL)] $(1) done in $$seconds s"
+endef
+
+.PHONY: all synth floorplan pdn global_place place abstract image ci-place floorplan-mechanisms test clean FORCE
+
+all: place
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+global_place: $(BUILD_DIR)/4_1_global_place.odb
+place: $(BUILD_DIR)/4_place.odb
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ flow/synth.tcl $(SETTINGS) $(RTL_FILES) -- PROP_MECHANISMS=$(PROP_MECHANISMS)
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth
+	$(call stage,1_synth,yosys -c flow/synth.tcl)
+
+# Floorplan
+$(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v $(BLOCK_VIEWS) FORCE
+	@$(STAMP) $@ flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl $(SESSION) \
+	  $(BUILD_DIR)/1_synth.v $(BLOCK_VIEWS)
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call stage,2_floorplan,openroad -no_init -no_splash -exit flow/floorplan.tcl)
+
+# Power grid
+$(STAMPS)/pdn: $(BUILD_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ flow/pdn.tcl $(SESSION) $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn
+	$(call stage,3_pdn,openroad -no_init -no_splash -exit flow/pdn.tcl)
+
+# Global placement
+$(STAMPS)/global_place: $(BUILD_DIR)/3_pdn.odb FORCE
+	@$(STAMP) $@ flow/global_place.tcl $(SESSION) $(BUILD_DIR)/3_pdn.odb
+
+$(BUILD_DIR)/4_1_global_place.odb: $(STAMPS)/global_place
+	$(call stage,4_1_global_place,openroad -no_init -no_splash -exit flow/global_place.tcl)
+
+# Repair and detailed placement
+$(STAMPS)/place: $(BUILD_DIR)/4_1_global_place.odb FORCE
+	@$(STAMP) $@ flow/place.tcl $(SESSION) $(BUILD_DIR)/4_1_global_place.odb
+
+$(BUILD_DIR)/4_place.odb: $(STAMPS)/place
+	$(call stage,4_place,openroad -no_init -no_splash -exit flow/place.tcl)
+
+# Abstract of the placed tile, one session for each corner
+$(STAMPS)/abstract: $(BUILD_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ flow/abstract.tcl $(SESSION) $(BUILD_DIR)/4_place.odb
+
+$(BUILD_DIR)/$(LEVEL).lef: $(STAMPS)/abstract
+	$(call stage,5_abstract_slow,env CORNERS=slow openroad -no_init -no_splash -exit flow/abstract.tcl)
+	$(call stage,5_abstract_fast,env CORNERS=fast openroad -no_init -no_splash -exit flow/abstract.tcl)
+
+abstract: $(BUILD_DIR)/$(LEVEL).lef
+
+# The top reads the tile as a hardened macro
+ifneq ($(BLOCK_NAMES),)
+$(BLOCK_VIEWS) &: FORCE
+	@$(MAKE) --no-print-directory LEVEL=prop_tile abstract
+endif
+
+# Layout picture of the placed level
+image: $(BUILD_DIR)/reports/4_place.png
+
+$(BUILD_DIR)/reports/4_place.png: $(BUILD_DIR)/4_place.odb flow/image.tcl
+	$(call stage,image,env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl)
+
+# CI: the tile through global placement
+ci-place:
+	@$(MAKE) --no-print-directory LEVEL=prop_tile global_place
+
+# The tile floorplan at every number of relaxation mechanisms
+floorplan-mechanisms:
+	@for mechanisms in 1 2 3; do \
+	  $(MAKE) --no-print-directory LEVEL=prop_tile PROP_MECHANISMS=$$mechanisms \
+	    BUILD_ROOT=$(BUILD_ROOT)/prop_tile/mechanisms_$$mechanisms floorplan || exit 1; \
+	done
+
+# Project checks, as CI runs them
+test:
+	bash tests/run_ci.sh
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

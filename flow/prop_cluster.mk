@@ -1,0 +1,5 @@
+# prop_cluster sources
+
+RTL_FILES = $(RTL_DIR)/prop_pkg.sv $(filter-out $(RTL_DIR)/prop_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+MACRO_NAMES = fakeram_256x64 fakeregfile_128x64
+BLOCK_NAMES = prop_tile

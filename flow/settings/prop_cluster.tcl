@@ -1,0 +1,47 @@
+# prop_cluster settings
+
+source [file dirname [info script]]/outline.tcl
+
+# Synthesis
+set top_module prop_cluster
+set synth_blackboxes {prop_tile}
+set clock_period_ps 943
+
+# Floorplan
+set core_utilization 0.54
+set tile_pattern *u_tile*
+set buffer_pattern *u_buffer*
+set hold_band_um 6.0
+set keepout_buffers_per_pin 2
+set keepout_fill 0.5
+set pin_pitch_um 0.384
+set pin_layer_free M4
+set pin_layer_over_macro M6
+set pin_layer_north M5
+set pin_layer_south M5
+
+# Power grid
+# M6 straps follow the tiles' own pitch and phase, so that the chain pins that line up with the
+# tile pins stay clear of them. M7 lands on the tiles' M6 supply pins, and M8 and M9 carry the
+# supply from the bumps.
+set supply_pin_layer ""
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set straps [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap]
+set strap_connections {M5 M6 M6 M7 M7 M8 M8 M9}
+set cut_pitch {M6 0.078 M8 0.114}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set max_transition_ps 80
+set setup_margin_ps 30
+set slvt_cap_percent 35
+
+# Layout picture
+set image_resolution 0.2
