@@ -1,0 +1,128 @@
+"""Propagator model checks"""
+
+import sys
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import prop_model as pm
+
+# v2 = 24576 gives c = 8192, so the update term is S / 32
+V2_EIGHTH = 24576
+
+
+def impulse_strip(columns, centre, amplitude, v2=V2_EIGHTH):
+    def fields(c, y):
+        p = amplitude if (c, y) == centre else 0
+        return pm.pack(p, 0, [0, 0, 0], v2, 0)
+    return pm.strip_cells(columns, fields)
+
+
+def released(cells, entries=(), qtable=None):
+    pad_strip = pm.strip_cells(3, None, pad=True)
+    outputs, tile = pm.run_tile(cells + pad_strip, list(entries), qtable or [0] * 32)
+    by_index = {k: pm.unpack(word) for k, _, pad, word in outputs if not pad}
+    return by_index, tile
+
+
+def test_arithmetic_limits():
+    print("checking sat20 and the coefficient")
+    assert pm.sat20(600000) == 524287
+    assert pm.sat20(-600000) == -524288
+    assert pm.sat20(-7) == -7
+    assert pm.coef(V2_EIGHTH) == 8192
+    assert pm.coef(65535) == 21845
+    assert pm.memvar(5, 30000, 100, -60000) == -4
+
+
+def test_single_impulse():
+    print("checking a single impulse at column 2, row 64")
+    cells, _ = released(impulse_strip(5, (2, 64), 1000))
+    index = lambda c, y: 128 * c + y
+
+    # Centre: S = -60000, 2*1000 + (-60000 / 32) = 125
+    assert cells[index(2, 64)]["p"] == 125
+    assert cells[index(2, 64)]["p_prev"] == 1000
+
+    # Distance one: S = 16000, 16000 / 32 = 500
+    for c, y in [(2, 63), (2, 65), (1, 64), (3, 64)]:
+        assert cells[index(c, y)]["p"] == 500
+
+    # Distance two: S = -1000, floor(-31.25) = -32
+    for c, y in [(2, 62), (2, 66), (0, 64), (4, 64)]:
+        assert cells[index(c, y)]["p"] == -32
+
+    assert cells[index(1, 63)]["p"] == 0
+    assert cells[index(2, 64)]["v2"] == V2_EIGHTH
+
+
+def test_saturation():
+    print("checking saturation of p and r at both ends")
+    qtable = [0] * 32
+    qtable[0] = (32767 << 16) | 65535
+
+    def fields(c, y):
+        if y == 10:
+            return pm.pack(-524288, 524287, [524287, 0, 0], 0, 0)
+        if y == 40:
+            return pm.pack(524287, -524288, [-524288, 0, 0], 0, 0)
+        return 0
+
+    cells, _ = released(pm.strip_cells(1, fields), qtable=qtable)
+
+    # Row 10: S = 31457280, so b*S >> 20 is far above the upper limit
+    assert cells[10]["p"] == -524288
+    assert cells[10]["r"][0] == 524287
+
+    # Row 40: S = -31457220 drives r below the lower limit
+    assert cells[40]["r"][0] == -524288
+    assert cells[40]["p"] == 524287
+
+    # Injection saturates at both ends
+    assert pm.inject(524000, 1000) == 524287
+    assert pm.inject(-524000, -1000) == -524288
+
+
+def test_edge_cell():
+    print("checking the corner cell of a one-column strip")
+
+    # Column 0, row 0 has only its south neighbours, p = 100 at rows 1 and 2
+    def fields(c, y):
+        return pm.pack(100 if y in (1, 2) else 0, 0, [0, 0, 0], V2_EIGHTH, 0)
+
+    strips = pm.strip_cells(1, fields) + pm.strip_cells(1, fields)
+    cells, _ = released(strips)
+
+    # S = 16*100 - 100 = 1500, 1500 / 32 = 46.875
+    assert cells[0]["p"] == 46
+    assert cells[128]["p"] == 46
+
+    # Row 127 sees no neighbour at all
+    assert cells[127]["p"] == 0
+
+
+def test_injection_matching():
+    print("checking end markers, tags and a late entry")
+    strips = [cell for _ in range(3) for cell in impulse_strip(1, (0, 200), 0)]
+    entries = [
+        pm.Entry(amp=50, col=0, row=5, tag=0), pm.end_marker(0),
+        pm.end_marker(1),
+        pm.Entry(amp=70, col=0, row=0, tag=2), pm.Entry(amp=9, col=0, row=3, tag=2, hold=256 + 20),
+        pm.Entry(amp=-80, col=0, row=90, tag=2), pm.end_marker(2),
+    ]
+    cells, tile = released(strips, entries)
+    assert cells[5]["p"] == 50
+    assert cells[256]["p"] == 70
+    assert cells[256 + 3]["p"] == 0
+    assert cells[256 + 90]["p"] == -80
+    assert tile.late == 1
+    assert [kind for _, kind in tile.events] == ["match", "retire", "retire", "match", "late", "match"]
+
+
+if __name__ == "__main__":
+    for name, function in list(globals().items()):
+        if name.startswith("test_"):
+            function()
+    print("model checks passed")

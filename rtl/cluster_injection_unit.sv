@@ -1,0 +1,318 @@
+// Cluster injection unit
+
+module cluster_injection_unit
+  import prop_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+
+  input  logic                        inj_valid,
+  input  logic [63:0]                 inj_data,
+  output logic                        inj_ready,
+
+  input  logic [15:0]                 shot_scale,
+
+  output logic [3:0]                  entry_valid,
+  output logic [3:0][ENTRY_BITS-1:0]  entry,
+  input  logic [3:0]                  credit_return,
+
+  output logic                        overflow_event
+);
+
+  localparam int END_BIT = 33;
+  localparam logic [5:0] LAST_INDEX = 6'd63;
+
+  // Write side
+  logic                  list_buffer;
+  logic [1:0]            list_step;
+  logic [5:0]            list_index;
+  logic                  list_open;
+
+  logic                  word_valid;
+  logic                  write_go;
+  logic [ENTRY_BITS-1:0] word;
+  logic [2:0]            word_region;
+  logic [5:0]            word_index;
+  logic                  word_end;
+  logic [1:0]            write_here;
+
+  logic                  fill_open;
+  logic [2:0]            fill_region;
+  logic [6:0]            fill_count;
+
+  // Region flags, indexed by buffer * 4 + step
+  logic [7:0]      busy;
+  logic [7:0]      busy_next;
+  logic [7:0]      done;
+  logic [7:0][5:0] end_index;
+  logic [7:0]      region_set;
+  logic [7:0]      region_release;
+
+  // Read side, one per tile
+  logic [3:0]      read_buffer;
+  logic [3:0][5:0] read_index;
+  logic [3:0][1:0] credits;
+  logic [3:0][2:0] read_region;
+  logic [3:0]      readable;
+  logic [3:0]      wants;
+  logic [3:0]      reads_end;
+  logic [3:0]      fetch;
+
+  // Buffer ports
+  logic [1:0][3:0]            request;
+  logic [1:0][1:0]            last_served;
+  logic [1:0]                 grant_valid;
+  logic [1:0][1:0]            grant_index;
+  logic [1:0]                 read_waiting;
+  logic [1:0]                 read_blocked;
+  logic [1:0]                 read_turn;
+  logic [1:0]                 chip_enable;
+  logic [1:0][7:0]            address;
+  logic [1:0][63:0]           read_data;
+  logic [1:0]                 scaled_valid;
+  logic [1:0][1:0]            scaled_tile;
+  logic [1:0]                 scaled_end;
+  logic [1:0][ENTRY_BITS-1:0] scaled_entry;
+
+  // Decide whether the port is held in the next cycle. It is held while the next word's
+  // region still holds the list of two segments ago, and while the write stage waits for a
+  // read.
+  function automatic logic ready_next(input logic take, input logic take_end);
+    logic       buffer;
+    logic [1:0] step;
+    logic       open;
+    logic       stage_valid;
+    logic       stage_buffer;
+    buffer = list_buffer;
+    step = list_step;
+    open = list_open;
+    if (take && take_end) begin
+      step = list_step + 2'd1;
+      buffer = (list_step == 2'd3) ? !list_buffer : list_buffer;
+      open = 1'b0;
+    end else if (take) begin
+      open = 1'b1;
+    end
+    stage_valid = (take && (take_end || (list_index != LAST_INDEX))) || (word_valid && !write_go);
+    stage_buffer = take ? list_buffer : word_region[2];
+    return (open || !busy_next[{buffer, step}]) && !(stage_valid && read_blocked[stage_buffer]);
+  endfunction
+
+  // Place each accepted word in its list, dropping a 64th word that is not an end marker.
+  // Read the port only in this clocked process, with no continuous logic in front of it.
+  // Such logic was seen to go stale in a Verilator simulation when the testbench drove the
+  // port from a class method, and the first word after an idle spell was lost.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_buffer <= 1'b0;
+      list_step <= '0;
+      list_index <= '0;
+      list_open <= 1'b0;
+      word_valid <= 1'b0;
+      overflow_event <= 1'b0;
+      inj_ready <= 1'b0;
+    end else begin
+      if (inj_valid && inj_ready && inj_data[END_BIT]) begin
+        list_step <= list_step + 2'd1;
+        if (list_step == 2'd3) begin
+          list_buffer <= !list_buffer;
+        end
+        list_index <= '0;
+        list_open <= 1'b0;
+      end else if (inj_valid && inj_ready && (list_index != LAST_INDEX)) begin
+        list_index <= list_index + 6'd1;
+        list_open <= 1'b1;
+      end
+      word_valid <= (inj_valid && inj_ready && (inj_data[END_BIT] || (list_index != LAST_INDEX)))
+                 || (word_valid && !write_go);
+      overflow_event <= inj_valid && inj_ready && !inj_data[END_BIT] && (list_index == LAST_INDEX);
+      inj_ready <= ready_next(inj_valid && inj_ready, inj_data[END_BIT]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inj_valid && inj_ready) begin
+      word <= inj_data[ENTRY_BITS-1:0];
+      word_region <= {list_buffer, list_step};
+      word_index <= list_index;
+    end
+  end
+
+  // The write stage holds its word for a cycle when a read that it blocked takes the port
+  assign write_go = word_valid && !read_turn[word_region[2]];
+
+  // Write the word, then let the reader see it from the next cycle on
+  assign word_end = word[END_BIT];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_open <= 1'b0;
+    end else if (write_go) begin
+      fill_open <= !word_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_go) begin
+      fill_region <= word_region;
+      fill_count <= 7'(word_index) + 7'd1;
+    end
+  end
+
+  // Region flags
+  always_comb begin
+    region_set = '0;
+    region_release = '0;
+    if (write_go) begin
+      region_set[word_region] = 1'b1;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (scaled_valid[b] && scaled_end[b]) begin
+        region_release[{b[0], scaled_tile[b]}] = 1'b1;
+      end
+    end
+  end
+
+  assign busy_next = (busy | region_set) & ~region_release;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= '0;
+    end else begin
+      busy <= busy_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (write_go && word_end && (word_region == 3'(k))) begin
+          done[k] <= 1'b1;
+        end else if (fetch[k % 4] && reads_end[k % 4] && (read_buffer[k % 4] == 1'(k / 4))) begin
+          done[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_go && word_end) begin
+      end_index[word_region] <= word_index;
+    end
+  end
+
+  // Read requests, one per tile
+  for (genvar s = 0; s < 4; s++) begin : g_reader
+    assign read_region[s] = {read_buffer[s], 2'(s)};
+    assign readable[s] = done[read_region[s]]
+                       || (fill_open && (fill_region == read_region[s]) && (fill_count > 7'(read_index[s])));
+    assign wants[s] = readable[s] && ((credits[s] != 2'd0) || credit_return[s]);
+    assign reads_end[s] = done[read_region[s]] && (read_index[s] == end_index[read_region[s]]);
+    assign fetch[s] = (grant_valid[0] && (grant_index[0] == 2'(s)))
+                   || (grant_valid[1] && (grant_index[1] == 2'(s)));
+
+    // Move to the other buffer after the end marker
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_buffer[s] <= 1'b0;
+        read_index[s] <= '0;
+      end else if (fetch[s]) begin
+        if (reads_end[s]) begin
+          read_buffer[s] <= !read_buffer[s];
+          read_index[s] <= '0;
+        end else begin
+          read_index[s] <= read_index[s] + 6'd1;
+        end
+      end
+    end
+
+    // Start with the two slots of the tile's prefetch queue
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credits[s] <= 2'd2;
+      end else begin
+        credits[s] <= credits[s] - 2'(fetch[s]) + 2'(credit_return[s]);
+      end
+    end
+  end
+
+  // Buffer ports. A write goes first, and a read that it blocks goes in the next cycle.
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    assign write_here[b] = write_go && (word_region[2] == 1'(b));
+
+    for (genvar s = 0; s < 4; s++) begin : g_request
+      assign request[b][s] = wants[s] && (read_buffer[s] == 1'(b)) && !write_here[b];
+    end
+
+    always_comb begin
+      read_waiting[b] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (wants[s] && (read_buffer[s] == 1'(b))) begin
+          read_waiting[b] = 1'b1;
+        end
+      end
+    end
+
+    assign read_blocked[b] = write_here[b] && read_waiting[b];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_turn[b] <= 1'b0;
+      end else begin
+        read_turn[b] <= read_blocked[b];
+      end
+    end
+
+    cluster_round_robin u_arbiter (
+      .request     (request[b]),
+      .last        (last_served[b]),
+      .grant_valid (grant_valid[b]),
+      .grant_index (grant_index[b])
+    );
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        last_served[b] <= 2'd3;
+      end else if (grant_valid[b]) begin
+        last_served[b] <= grant_index[b];
+      end
+    end
+
+    assign chip_enable[b] = write_here[b] || grant_valid[b];
+    assign address[b] = write_here[b] ? {word_region[1:0], word_index} : {grant_index[b], read_index[grant_index[b]]};
+
+    sram_1p_256x64 u_buffer (
+      .clk          (clk),
+      .chip_enable  (chip_enable[b]),
+      .write_enable (write_here[b]),
+      .address      (address[b]),
+      .write_data   (64'(word)),
+      .read_data    (read_data[b])
+    );
+
+    cluster_injection_scale u_scale (
+      .clk         (clk),
+      .rst         (rst),
+      .fetch_valid (grant_valid[b]),
+      .fetch_tile  (grant_index[b]),
+      .fetch_end   (reads_end[grant_index[b]]),
+      .read_word   (read_data[b][ENTRY_BITS-1:0]),
+      .shot_scale  (shot_scale),
+      .entry_valid (scaled_valid[b]),
+      .entry_tile  (scaled_tile[b]),
+      .entry_end   (scaled_end[b]),
+      .entry       (scaled_entry[b])
+    );
+  end
+
+  // Hand each scaled entry to its tile. A tile reads one buffer at a time, so the two
+  // buffers never deliver to the same tile in one cycle.
+  for (genvar s = 0; s < 4; s++) begin : g_entry
+    assign entry_valid[s] = (scaled_valid[0] && (scaled_tile[0] == 2'(s)))
+                         || (scaled_valid[1] && (scaled_tile[1] == 2'(s)));
+    assign entry[s] = (scaled_valid[0] && (scaled_tile[0] == 2'(s))) ? scaled_entry[0] : scaled_entry[1];
+  end
+
+endmodule

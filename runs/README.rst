@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow or of ``signoff``, with the commit it ran on.
+Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup
+uncertainty and 5% derates. Clocks are ideal until the clock tree is built, so
+hold is not reported before it. A record of each run that decided something
+follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - R1
+     - 2cf9a61
+     - prop_tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,282.6 (23,213 cells)
+     - `R1 <r1_first_synthesis.rst>`_
+   * - R2
+     - 2cf9a61
+     - prop_tile
+     - floorplan, MECHANISMS 1 and 3
+     -
+     -
+     -
+     -
+     -
+     - 2,305.9 and 4,147.7
+     - `R2 <r2_mechanisms.rst>`_
+   * - R3
+     - 2cf9a61
+     - prop_tile
+     - detailed placement
+     - +31.3
+     - 0
+     -
+     -
+     -
+     - 3,352.6 (23,353 cells)
+     - `R3 <r3_tile_placement.rst>`_
+   * - R4
+     - 2cf9a61
+     - prop_cluster
+     - detailed placement
+     - -205.5
+     - -241.4
+     -
+     -
+     -
+     - 3,002.6 (22,250 cells)
+     - `R4 <r4_top_placement.rst>`_
