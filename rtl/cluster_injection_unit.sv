@@ -76,26 +76,26 @@ module cluster_injection_unit
 
   // Decide whether the port is held in the next cycle. It is held while the next word's
   // region still holds the list of two segments ago, and while the write stage waits for a
-  // read.
+  // read. Each case is worked out from registers alone, and the word on the port only selects
+  // among them, because the port's input budget leaves no room for logic behind the select.
+  logic       next_buffer;
+  logic [1:0] next_step;
+  logic       stay_ready;
+  logic       take_ready;
+  logic       take_end_ready;
+
+  assign next_step = list_step + 2'd1;
+  assign next_buffer = (list_step == 2'd3) ? !list_buffer : list_buffer;
+  assign stay_ready = (list_open || !busy_next[{list_buffer, list_step}])
+                   && !(word_valid && !write_go && read_blocked[word_region[2]]);
+  assign take_ready = !read_blocked[list_buffer];
+  assign take_end_ready = !busy_next[{next_buffer, next_step}] && !read_blocked[list_buffer];
+
   function automatic logic ready_next(input logic take, input logic take_end);
-    logic       buffer;
-    logic [1:0] step;
-    logic       open;
-    logic       stage_valid;
-    logic       stage_buffer;
-    buffer = list_buffer;
-    step = list_step;
-    open = list_open;
-    if (take && take_end) begin
-      step = list_step + 2'd1;
-      buffer = (list_step == 2'd3) ? !list_buffer : list_buffer;
-      open = 1'b0;
-    end else if (take) begin
-      open = 1'b1;
+    if (!take) begin
+      return stay_ready;
     end
-    stage_valid = (take && (take_end || (list_index != LAST_INDEX))) || (word_valid && !write_go);
-    stage_buffer = take ? list_buffer : word_region[2];
-    return (open || !busy_next[{buffer, step}]) && !(stage_valid && read_blocked[stage_buffer]);
+    return take_end ? take_end_ready : take_ready;
   endfunction
 
   // Place each accepted word in its list, dropping a 64th word that is not an end marker.

@@ -35,6 +35,8 @@ module cluster_output_stage
   logic [6:0]  cell_row;
   logic [11:0] cell_column;
   logic        strip_done;
+  logic        strip_pending;
+  logic        strip_marker;
 
   // Stage 1: register beside tile 3
   always_ff @(posedge clk) begin
@@ -99,13 +101,18 @@ module cluster_output_stage
   end
 
   // Events for the counters
+  // Take the cell event from the east port register, not from stage 1. An event register equal
+  // to stage 2 was merged with it by synthesis, and the counters in the west region then pulled
+  // the port's source register away from the east edge.
   always_ff @(posedge clk) begin
     if (rst) begin
+      strip_pending <= 1'b0;
       cell_event <= 1'b0;
       strip_event <= 1'b0;
     end else begin
-      cell_event <= stage1_real;
-      strip_event <= stage1_real && strip_done;
+      strip_pending <= stage1_real && strip_done;
+      cell_event <= out_valid;
+      strip_event <= strip_marker;
     end
   end
 
@@ -113,8 +120,10 @@ module cluster_output_stage
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      strip_marker <= 1'b0;
     end else begin
       out_valid <= stage2_valid;
+      strip_marker <= strip_pending;
     end
   end
 
