@@ -65,3 +65,14 @@ follows the table.
      -
      - 3,002.6 (22,250 cells)
      - `R4 <r4_top_placement.rst>`_
+   * - R5
+     - 334a3fb
+     - prop_cluster
+     - detailed placement
+     - +36.4
+     - 0
+     -
+     -
+     -
+     - 2,883.6 (21,454 cells)
+     - `R4 <r4_top_placement.rst>`_

@@ -20,3 +20,26 @@ Two paths fail, both from RTL structure:
     Endpoint: inj_ready_reg (rising edge-triggered flip-flop clocked by clk)
                       420.0  420.0 v input external delay
                             1078.7   data arrival time
+
+Fix and rerun (R5)
+------------------
+
+The injection unit now works out three decisions from registers alone (no
+word taken, a word taken, an end marker taken), and the port's ``inj_valid``
+and end bit only select among them. The counters of the output stage take
+their event from the east port register, one cycle later, so no register
+equal to the port's source is left to merge. The cluster bench passed all its
+runs after both changes.
+
+=============  ==========  ==========
+Figure         R4          R5
+=============  ==========  ==========
+WNS            -205.5 ps   +36.4 ps
+TNS            -241.4 ps   0
+cells          22,250      21,454
+SLVT share     7.8%        8.7%
+=============  ==========  ==========
+
+The worst path of R5 is inside the amplitude scaling multiplier
+(``u_injection_unit.g_buffer[0].u_scale.scale[13]_reg`` to
+``...partial[98]_reg``), with 36.4 ps to spare.
