@@ -11,6 +11,7 @@ module prop_tile_tb;
   localparam int ALIGN = 258;
   localparam int LATENCY = 14;
   localparam int RING = 1024;
+  // The top holds rst_n for at least 32 ns, which leaves the tile 33 cycles of rst
   localparam int RESET_CYCLES = 33;
   localparam int PULSE_WINDOW = 24;
   localparam int MAX_ERRORS = 10;
@@ -128,6 +129,11 @@ module prop_tile_tb;
   bit checking;
 
   // Stimulus state
+  bit request_pending;
+  bit request_valid;
+  bit request_sof;
+  bit request_pad;
+  logic [127:0] request_data;
   entry_t send_list[$];
   write_t write_list[$];
   int spent;
@@ -375,8 +381,9 @@ module prop_tile_tb;
 
     item = expected.pop_front();
     slot = item.index % RING;
-    where = $sformatf("cell %0d (strip %0d, column %0d, row %0d%s)", item.index, ring_strip[slot],
-                      ring_column[slot], ring_row[slot], item.pad ? ", pad" : "");
+    where = $sformatf("cell %0d (strip %0d, column %0d, row %0d)", item.index, ring_strip[slot],
+                      ring_column[slot], ring_row[slot]);
+    if (item.pad) where = {where, ", a pad"};
     if (out_valid !== 1'b1) begin
       mismatch({"out_valid low where ", where, " is due"});
       return;
@@ -515,15 +522,16 @@ module prop_tile_tb;
     return word;
   endfunction
 
-  // Drive one cycle of every input
-  task automatic tick(bit valid, bit sof = 1'b0, bit pad = 1'b0, logic [127:0] data = '0);
-    @(negedge clk);
-    observe();
+  // Drive every input for the next cycle
+  task automatic drive();
+    bit valid;
+    valid = request_pending && request_valid;
+    request_pending = 1'b0;
     rst = drive_rst;
     in_valid = valid;
-    in_sof = valid ? sof : 1'($urandom);
-    in_pad = valid ? pad : 1'($urandom);
-    in_data = valid ? data : {$urandom, $urandom, $urandom, $urandom};
+    in_sof = valid ? request_sof : 1'($urandom);
+    in_pad = valid ? request_pad : 1'($urandom);
+    in_data = valid ? request_data : {$urandom, $urandom, $urandom, $urandom};
 
     // Send the next entry while a credit is held
     if (drive_rst) spent = 0;
@@ -553,6 +561,26 @@ module prop_tile_tb;
       cfg_in_addr = 8'($urandom);
       cfg_in_data = $urandom;
     end
+  endtask
+
+  // Observe, then drive, at every falling edge. Inputs change away from the rising
+  // edge because the gated stage clocks rise a delta after clk and would take them.
+  event observed;
+
+  always @(negedge clk) begin
+    observe();
+    drive();
+    -> observed;
+  end
+
+  // Request one cycle of the cell stream
+  task automatic tick(bit valid, bit sof = 1'b0, bit pad = 1'b0, logic [127:0] data = '0);
+    request_valid = valid;
+    request_sof = sof;
+    request_pad = pad;
+    request_data = data;
+    request_pending = 1'b1;
+    @(observed);
   endtask
 
   // Idle for a number of cycles
@@ -971,6 +999,7 @@ module prop_tile_tb;
     test_mode = 1'b0;
     scan_in = '0;
     sent_held = 1'b0;
+    request_pending = 1'b0;
     checking = 1'b0;
     vector_check = 1'b0;
     cycle = 0;

@@ -37,4 +37,4 @@ set setup_margin_ps 30
 set slvt_cap_percent 35
 
 # Layout picture
-set image_resolution 0.05
+set image_resolution 0.12
