@@ -41,7 +41,7 @@ define stage
 	echo "[$(LEVEL)] $(1) done in $$seconds s"
 endef
 
-.PHONY: all synth floorplan pdn global_place place abstract image ci-place floorplan-mechanisms test clean FORCE
+.PHONY: all synth floorplan pdn global_place place abstract image readme-image ci-place floorplan-mechanisms test clean FORCE
 
 all: place
 
@@ -108,6 +108,11 @@ image: $(BUILD_DIR)/reports/4_place.png
 
 $(BUILD_DIR)/reports/4_place.png: $(BUILD_DIR)/4_place.odb flow/image.tcl
 	$(call stage,image,env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl)
+
+# README picture, committed: make readme-image LEVEL=prop_cluster
+readme-image: $(BUILD_DIR)/reports/4_place.png
+	mkdir -p doc/images
+	convert $< -resize 900x doc/images/$(LEVEL)_placed.png
 
 # CI: the tile through global placement
 ci-place:

@@ -57,8 +57,11 @@ collect() {
 
 # Check the lock, then run both benches while the tile is placed
 step lock signoff lock
-launch tile_function signoff run signoff/prop_tile.toml -j $NUM_THREADS --only lock,design,bench --out $out/tile
-launch cluster_function signoff run signoff/prop_cluster.toml -j $NUM_THREADS --only lock,design,bench --out $out/cluster
+launch tile_function signoff run signoff/prop_tile.toml -j $NUM_THREADS --only lock,design,bench,coverage,mutants --out $out/tile
+launch cluster_function signoff run signoff/prop_cluster.toml -j $NUM_THREADS --only lock,design,bench,coverage,mutants --out $out/cluster
+
+# Build the tile floorplan at every number of mechanisms
+launch tile_mechanisms make floorplan-mechanisms BUILD_ROOT=$build
 
 # Run the model's own test
 step model python3 model/test_prop_model.py
@@ -76,7 +79,13 @@ step tile_floorplan env LEVEL=prop_tile ODB=$build/prop_tile/4_1_global_place.od
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step floorplan_rejects bash tests/run_checks.sh
 
-# Collect the benches
+# Collect the benches and the floorplans
+collect tile_mechanisms
+for mechanisms in 1 3; do
+  step tile_floorplan_m$mechanisms env LEVEL=prop_tile PROP_MECHANISMS=$mechanisms \
+    ODB=$build/prop_tile/mechanisms_$mechanisms/prop_tile/2_floorplan.odb \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+done
 collect tile_function
 collect cluster_function
 

@@ -44,4 +44,4 @@ set setup_margin_ps 30
 set slvt_cap_percent 35
 
 # Layout picture
-set image_resolution 0.4
+set image_resolution 0.2

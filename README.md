@@ -1,0 +1,93 @@
+# prop_cluster
+
+`prop_cluster` is the four-tile viscoacoustic propagator cluster of a seismic
+imaging accelerator. Cells of a 2D pressure field stream in from the west at
+one cell per cycle, pass through four copies of the hardened partition
+`prop_tile`, each advancing the field by one time step with generalized
+standard linear solid attenuation, and leave from the east. The block is built
+in ASAP7 at 943 ps (1.06 GHz) with two relaxation mechanisms, 22 SRAM macros
+and about 115,000 placed cells (4 x 23,353 in the tiles and 21,454 in the top).
+
+![prop_cluster after detailed placement](doc/images/prop_cluster_placed.png)
+
+The picture shows the placed top (run R5): the injection buffers and the
+top's own logic in the west region, the four tiles in a row, the output stage
+in the east strip and the injection and reset pipelines in the south channel.
+It is made by `make readme-image LEVEL=prop_cluster`.
+
+## Status
+
+The design is not signed off. Both levels are placed at 943 ps and meet setup
+at the slow corner with ideal clocks. Scan stitching, clock trees, routing,
+GDS and the full `signoff run` come next, so every layout, timing and deck
+check of `signoff` is still open.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Tile latency, gap-free | at most 275 cycles | 272 | `signoff --only bench`, prop_tile, 334a3fb |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | `signoff --only bench`, prop_cluster, 334a3fb |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 | same runs |
+| Tile setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +31.3 ps | R3, 2cf9a61 |
+| Top setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +36.4 ps | R5, 334a3fb |
+| Hold at FF, uncertainty 5 ps (A0) | 0 ps | not measured, no clock tree | |
+| Max data transition | 100 ps (A0), flow repairs to 80 ps | not measured after routing | |
+| Clock net transition | 60 ps | not measured, no clock tree | |
+| SLVT share | at most 35% | tile 0.7%, top 8.7% | R3, R5 |
+| Tile utilization | 54% | 54.0% of the free core at the floorplan, 55.1% placed | R3 |
+| Block outline | about 3.2:1 | 374.4 x 125.8 um, 2.98:1 | R5 |
+| Top channels | at most 12 um | 10.4 um | R5 |
+| Tile cells (estimate about 27,000) | | 23,353 placed | R3 |
+| Top's own cells (estimate about 15,000) | | 21,454 placed | R5 |
+| Static IR drop | 0.5% tile, 2.5% top | not measured | |
+
+Setup figures are at SS, 0.63 V, 100 C with 30 ps of uncertainty and 5% OCV
+derates. The SRAM macros have only a typical view, so their timing carries a
+10% derate and every figure that depends on them is an estimate. The tile's
+views at the top come from the placed tile with ideal clocks, so the top's
+figures are estimates too. The runs are recorded in `runs/`.
+
+## Documents
+
+- `doc/plan.rst`: the specification of the design, its pipeline, memories,
+  floorplan, clocking, resets, modes, budgets and power plan.
+- `doc/interface.rst`: what the ports and registers show, fully enough to
+  verify from.
+- `doc/design_review.rst`: the review findings with their fixes and the tests
+  or runs that cover them.
+- `doc/integration.rst`: notes for chip integration.
+
+## Tools
+
+The project needs the tools of this machine image on `PATH`: `signoff` (the
+project's sign-off command, which judges every level; only `SIGNOFF PASS` is
+signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus
+Verilog, KLayout and Python 3. The ASAP7 platform is read where it lies under
+`$FLOW_HOME/platforms/asap7` (default `/opt/orfs/flow`).
+
+## Test
+
+```
+make test
+```
+
+This is what CI runs (`.ci/run`). It checks the lock, runs both testbenches
+with coverage and mutants through `signoff`, runs the model's own test,
+synthesizes and places the tile, synthesizes the top, runs `signoff --early`
+on both levels, builds the tile floorplan at one, two and three mechanisms,
+and holds the floorplans to the floorplan and scan targets. It ends with a
+line such as `9 passed, 0 failed, 1 open`. A step that is open (the scan
+chains are not stitched yet) does not fail CI, and is listed.
+
+## Build
+
+| Command | Result |
+|---|---|
+| `make synth LEVEL=prop_tile` | `build/prop_tile/1_synth.v` |
+| `make place LEVEL=prop_tile` | floorplan, power grid, placement, `build/prop_tile/4_place.odb` |
+| `make abstract` | the tile's LEF and per-corner Liberty from the placed tile |
+| `make place LEVEL=prop_cluster` | the top, with the four tiles as macros |
+| `make floorplan-mechanisms` | the tile floorplan at `PROP_MECHANISMS` 1, 2 and 3 |
+| `make image LEVEL=...` | a picture of the placed level |
+
+Each stage saves its database under `build/LEVEL/` and is redone only when the
+content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count.
