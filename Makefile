@@ -94,6 +94,7 @@ $(STAMPS)/abstract: $(BUILD_DIR)/4_place.odb FORCE
 $(BUILD_DIR)/$(LEVEL).lef: $(STAMPS)/abstract
 	$(call stage,5_abstract_slow,env CORNERS=slow openroad -no_init -no_splash -exit flow/abstract.tcl)
 	$(call stage,5_abstract_fast,env CORNERS=fast openroad -no_init -no_splash -exit flow/abstract.tcl)
+	$(call stage,5_abstract_typical,env CORNERS=typical openroad -no_init -no_splash -exit flow/abstract.tcl)
 
 abstract: $(BUILD_DIR)/$(LEVEL).lef
 

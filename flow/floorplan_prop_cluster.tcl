@@ -40,7 +40,9 @@ set x_grid 0.432
 set channel_area [expr {($tile_count - 1) * $tile_channel_um * $tile_height}]
 set needed [expr {$std_area / $core_utilization + $macro_area + $channel_area}]
 set others [expr {$tile_count * $tile_width + ($tile_count - 1) * $tile_channel_um + $east_strip_um}]
-set west_width [expr {max($west_region_um, $needed / $core_height - $others)}]
+# Widen the west region until the block reaches its aspect ratio. The tile height fixes the block
+# height, so the west region takes the rest of the width, which gives the top's own logic room.
+set west_width [expr {max($west_region_um, $needed / $core_height - $others, $block_aspect * $die_height - $others)}]
 set west_width [expr {ceil($west_width / $x_grid) * $x_grid}]
 set tile_x {}
 set x $west_width

@@ -18,7 +18,7 @@ suppress_message STA 1111
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 define_corners {*}$corners
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach lib [kit_libs $kit_corner $vt] {
       read_liberty -corner $corner $lib

@@ -76,3 +76,14 @@ follows the table.
      -
      - 2,883.6 (21,454 cells)
      - `R4 <r4_top_placement.rst>`_
+   * - R6
+     - see record
+     - prop_cluster
+     - detailed placement
+     - +31.7
+     - 0
+     -
+     -
+     -
+     - 2,718.3 (19,681 cells)
+     - `R6 <r6_top_outline.rst>`_

@@ -19,6 +19,7 @@ set targets {
   }
   prop_cluster {
     signal_top M7 supply_top M9 utilization {} hold_band {5 7} scan_chains 5
+    aspect {3.0 3.4} channel_max 12.0 row_min 14.0
     sides {
       {^(in_|inj_)} west
       {^out_} east
@@ -282,6 +283,77 @@ if {[dict size $tile_orients] > 1} {
   result FAIL macros/partitions "partitions stand in several orientations: [dict keys $tile_orients]"
 } elseif {[dict size $tile_orients] == 1} {
   result PASS macros/partitions "all $partitions partition copies stand in [dict keys $tile_orients]"
+}
+
+# Check the outline, the row of partitions and the rows that may hold cells
+# Rows under 14 um beside a macro get no well taps, so no row piece may be narrower, and the
+# channels between partitions must hold no row at all.
+if {[dict exists $target aspect]} {
+  set ratio [expr {[$die dx] / double([$die dy])}]
+  lassign [dict get $target aspect] ratio_low ratio_high
+  set outline [format "%.3f x %.3f um, %.2f:1" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $ratio]
+  if {$ratio < $ratio_low || $ratio > $ratio_high} {
+    result FAIL outline/aspect "$outline, outside $ratio_low to $ratio_high"
+  } else {
+    result PASS outline/aspect $outline
+  }
+
+  set copies {}
+  foreach inst $macros {
+    if {[pin_edge $inst] eq ""} {
+      lappend copies [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set copies [lsort -integer -index 0 $copies]
+  set channels {}
+  set wide {}
+  set heights {}
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    set box [[lindex $copies $index 1] getBBox]
+    dict set heights [$box yMin] 1
+    if {$index > 0} {
+      set previous [[lindex $copies [expr {$index - 1}] 1] getBBox]
+      set gap [expr {([$box xMin] - [$previous xMax]) / double($dbu)}]
+      lappend channels [list [$previous xMax] [$box xMin] [$box yMin] [$box yMax]]
+      if {$gap > [dict get $target channel_max] || $gap < 0} {
+        lappend wide [format "%s %.3f um" [[lindex $copies $index 1] getName] $gap]
+      }
+    }
+  }
+  if {[dict size $heights] > 1} {
+    result FAIL partitions/row "partitions stand at [dict size $heights] heights"
+  } elseif {[llength $wide]} {
+    result FAIL partitions/channels "channels wider than [dict get $target channel_max] um: [some $wide]"
+  } else {
+    result PASS partitions/channels "[llength $copies] partitions in a row from west to east, channels at most [dict get $target channel_max] um"
+  }
+
+  set in_channel {}
+  set narrow {}
+  set row_min [expr {round([dict get $target row_min] * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] < $row_min} {
+      lappend narrow [format "%s %.3f um" [$row getName] [expr {[$box dx] / double($dbu)}]]
+    }
+    foreach channel $channels {
+      lassign $channel x_low x_high y_low y_high
+      if {[$box xMin] < $x_high && [$box xMax] > $x_low && [$box yMin] < $y_high && [$box yMax] > $y_low} {
+        lappend in_channel [$row getName]
+        break
+      }
+    }
+  }
+  if {[llength $in_channel]} {
+    result FAIL rows/channels "rows between partitions: [some $in_channel]"
+  } else {
+    result PASS rows/channels "no row between partitions"
+  }
+  if {[llength $narrow]} {
+    result FAIL rows/width "row pieces under [dict get $target row_min] um: [some $narrow]"
+  } else {
+    result PASS rows/width "every row piece at least [dict get $target row_min] um wide"
+  }
 }
 
 # Check pin sides, and the heights of the chain twins

@@ -31,4 +31,28 @@ if [ $status -ne 1 ] || [ ${#missed[@]} -gt 0 ]; then
   echo "FAIL: the check exited with $status and did not reject: ${missed[*]:-(all rejected)}"
   exit 1
 fi
-echo "PASS: the check rejected every planted fault"
+echo "PASS: the check rejected every planted fault of the tile case"
+
+# Build and check the top case, whose outline, channels and rows break the targets
+top_dir=tests/cases/floorplan_bad_top
+rm -f "$work/prop_cluster.odb"
+echo "building $work/prop_cluster.odb from $top_dir"
+if ! ODB=$work/prop_cluster.odb openroad -no_init -no_splash -exit $top_dir/make_case.tcl > "$work/make_top_case.log" 2>&1 \
+  || [ ! -s "$work/prop_cluster.odb" ]; then
+  tail -n 20 "$work/make_top_case.log"
+  echo "FAIL: the top rejection case could not be built"
+  exit 1
+fi
+LEVEL=prop_cluster ODB=$work/prop_cluster.odb SETTINGS=$top_dir/settings.tcl SYNTH=$top_dir/prop_cluster.v \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$work/check_top.log" 2>&1
+status=$?
+cat "$work/check_top.log"
+missed=()
+for item in outline/aspect partitions/channels rows/channels rows/width; do
+  grep -q "^FAIL $item:" "$work/check_top.log" || missed+=("$item")
+done
+if [ $status -ne 1 ] || [ ${#missed[@]} -gt 0 ]; then
+  echo "FAIL: the check exited with $status on the top case and did not reject: ${missed[*]:-(all rejected)}"
+  exit 1
+fi
+echo "PASS: the check rejected every planted fault of the top case"

@@ -69,6 +69,7 @@ step model python3 model/test_prop_model.py
 # Place the tile and synthesize the top
 step tile_place make ci-place BUILD_ROOT=$build
 step cluster_synth make synth LEVEL=prop_cluster BUILD_ROOT=$build
+step cluster_floorplan make floorplan LEVEL=prop_cluster BUILD_ROOT=$build
 
 # Hold each level's constraints to its limits
 step tile_early signoff run signoff/prop_tile.toml -j $NUM_THREADS --early $build/prop_tile/4_1_global_place.odb --out $out/tile_early
@@ -76,6 +77,8 @@ step cluster_early signoff run signoff/prop_cluster.toml -j $NUM_THREADS --early
 
 # Check the floorplan and scan targets, and that the check rejects a bad case
 step tile_floorplan env LEVEL=prop_tile ODB=$build/prop_tile/4_1_global_place.odb \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step cluster_floorplan_check env LEVEL=prop_cluster ODB=$build/prop_cluster/2_floorplan.odb \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step floorplan_rejects bash tests/run_checks.sh
 

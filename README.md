@@ -6,11 +6,11 @@ one cell per cycle, pass through four copies of the hardened partition
 `prop_tile`, each advancing the field by one time step with generalized
 standard linear solid attenuation, and leave from the east. The block is built
 in ASAP7 at 943 ps (1.06 GHz) with two relaxation mechanisms, 22 SRAM macros
-and about 115,000 placed cells (4 x 23,353 in the tiles and 21,454 in the top).
+and about 113,000 placed cells (4 x 23,353 in the tiles and 19,681 in the top).
 
 ![prop_cluster after detailed placement](doc/images/prop_cluster_placed.png)
 
-The picture shows the placed top (run R5): the injection buffers and the
+The picture shows the placed top (run R6): the injection buffers and the
 top's own logic in the west region, the four tiles in a row, the output stage
 in the east strip and the injection and reset pipelines in the south channel.
 It is made by `make readme-image LEVEL=prop_cluster`.
@@ -28,16 +28,16 @@ check of `signoff` is still open.
 | Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | `signoff --only bench`, prop_cluster, 334a3fb |
 | Throughput | 1,000 cells per 1,000 cycles | 1,000 | same runs |
 | Tile setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +31.3 ps | R3, 2cf9a61 |
-| Top setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +36.4 ps | R5, 334a3fb |
+| Top setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +31.7 ps | R6 |
 | Hold at FF, uncertainty 5 ps (A0) | 0 ps | not measured, no clock tree | |
 | Max data transition | 100 ps (A0), flow repairs to 80 ps | not measured after routing | |
 | Clock net transition | 60 ps | not measured, no clock tree | |
-| SLVT share | at most 35% | tile 0.7%, top 8.7% | R3, R5 |
+| SLVT share | at most 35% | tile 0.7%, top 0.8% | R3, R6 |
 | Tile utilization | 54% | 54.0% of the free core at the floorplan, 55.1% placed | R3 |
-| Block outline | about 3.2:1 | 374.4 x 125.8 um, 2.98:1 | R5 |
-| Top channels | at most 12 um | 10.4 um | R5 |
+| Block outline | about 3.2:1 | 403.8 x 125.8 um, 3.21:1 | R6 |
+| Top channels | at most 12 um | 10.4 um | R6 |
 | Tile cells (estimate about 27,000) | | 23,353 placed | R3 |
-| Top's own cells (estimate about 15,000) | | 21,454 placed | R5 |
+| Top's own cells (estimate about 15,000) | | 19,681 placed | R6 |
 | Static IR drop | 0.5% tile, 2.5% top | not measured | |
 
 Setup figures are at SS, 0.63 V, 100 C with 30 ps of uncertainty and 5% OCV
