@@ -175,6 +175,12 @@ the block is 3.2 times as wide as it is tall::
 This gives a tile core of about 77.5 x 112.4 um (estimate). The east edge then
 holds three center-delay macros (100.8 um) with room to spare.
 
+The first synthesis gave 23,213 cells and 3,282.6 um² of cells (run R1), and the
+floorplan now sizes the core from that area. Because the three stacked
+center-delay macros set the height, the tile came out at 71.28 x 109.35 um with
+a core of 7,486.5 um² at 54.0% utilization of the area left free by the macros.
+At 1 and 3 mechanisms it is 59.67 x 94.77 um and 80.51 x 120.69 um (run R2).
+
 ==========  ===================================  ===================================
 MECHANISMS  West edge, pins facing east          East edge, pins facing west
 ==========  ===================================  ===================================
@@ -237,6 +243,12 @@ north margin   2 um         register port pins
 
 This gives a core of 40 + 4 x 77.5 + 3 x 10 + 18 = 398 um by 2 + 112.4 + 10 =
 124 um, which is 3.2:1 (estimate).
+
+With the measured tile of 71.28 x 109.35 um the same regions give only 2.98:1,
+so the floorplan widens the west region until the block reaches 3.2:1. The
+block is 403.8 x 125.8 um (3.21:1) with a west region of 69.6 um and channels
+of 10.4 um (run R6). The extra width goes to the top's own logic, which came out
+at about 19,000 cells instead of 15,000.
 
 The channels between tiles get no placement rows. A row there would be 6 um long
 after the halos of its two tiles and would get no well tap, so no cell may stand
