@@ -39,8 +39,8 @@ Port                    Dir    Width   Clock         Meaning
 
 There is no back-pressure on the cell streams. A transfer happens on
 ``inj_data`` in every cycle in which both ``inj_valid`` and ``inj_ready`` are
-high. ``inj_ready`` comes from a register and does not depend on ``inj_valid``
-in the same cycle.
+high. ``inj_ready`` is driven from registers alone and does not depend on
+``inj_valid`` or ``inj_data`` in the same cycle.
 
 Cell word
 ---------

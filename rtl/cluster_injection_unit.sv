@@ -7,7 +7,10 @@ module cluster_injection_unit
   input  logic                        rst,
 
   input  logic                        inj_valid,
+  // Reserved bits are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]                 inj_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                        inj_ready,
 
   input  logic [15:0]                 shot_scale,
@@ -21,6 +24,26 @@ module cluster_injection_unit
 
   localparam int END_BIT = 33;
   localparam logic [5:0] LAST_INDEX = 6'd63;
+
+  // Port register and the word it took in the previous cycle
+  logic                  port_valid;
+  logic                  port_ready;
+  logic [ENTRY_BITS-1:0] port_word;
+  logic                  took;
+  logic                  took_end;
+
+  // Write side as it stood before that word
+  logic                  prior_list_buffer;
+  logic [1:0]            prior_list_step;
+  logic [5:0]            prior_list_index;
+  logic                  prior_list_open;
+  logic                  word_waiting;
+  logic [ENTRY_BITS-1:0] prior_word;
+  logic [2:0]            prior_word_region;
+  logic [5:0]            prior_word_index;
+  logic                  ready_if_idle;
+  logic                  ready_if_word;
+  logic                  ready_if_end;
 
   // Write side
   logic                  list_buffer;
@@ -76,8 +99,8 @@ module cluster_injection_unit
 
   // Decide whether the port is held in the next cycle. It is held while the next word's
   // region still holds the list of two segments ago, and while the write stage waits for a
-  // read. Each case is worked out from registers alone, and the word on the port only selects
-  // among them, because the port's input budget leaves no room for logic behind the select.
+  // read. Each case is registered, and inj_ready only selects among them with the word that
+  // the port took in the previous cycle.
   logic       next_buffer;
   logic [1:0] next_step;
   logic       stay_ready;
@@ -91,51 +114,72 @@ module cluster_injection_unit
   assign take_ready = !read_blocked[list_buffer];
   assign take_end_ready = !busy_next[{next_buffer, next_step}] && !read_blocked[list_buffer];
 
-  function automatic logic ready_next(input logic take, input logic take_end);
-    if (!take) begin
-      return stay_ready;
-    end
-    return take_end ? take_end_ready : take_ready;
-  endfunction
+  // Register the port with no logic in front of the flops, and apply each word in the
+  // cycle after it arrives. Such logic goes stale in Verilator when the testbench drives
+  // the port from a class method, and Yosys and synthesis split it out of the flops.
+  always_ff @(posedge clk) begin
+    port_valid <= inj_valid;
+    port_word <= inj_data[ENTRY_BITS-1:0];
+  end
 
-  // Place each accepted word in its list, dropping a 64th word that is not an end marker.
-  // Read the port only in this clocked process, with no continuous logic in front of it.
-  // Such logic was seen to go stale in a Verilator simulation when the testbench drove the
-  // port from a class method, and the first word after an idle spell was lost.
+  assign took = port_valid && port_ready;
+  assign took_end = took && port_word[END_BIT];
+
+  assign inj_ready = took ? (port_word[END_BIT] ? ready_if_end : ready_if_word) : ready_if_idle;
+
+  // Place each accepted word in its list, dropping a 64th word that is not an end marker
+  always_comb begin
+    list_buffer = prior_list_buffer;
+    list_step = prior_list_step;
+    list_index = prior_list_index;
+    list_open = prior_list_open;
+    if (took_end) begin
+      list_step = prior_list_step + 2'd1;
+      if (prior_list_step == 2'd3) begin
+        list_buffer = !prior_list_buffer;
+      end
+      list_index = '0;
+      list_open = 1'b0;
+    end else if (took && (prior_list_index != LAST_INDEX)) begin
+      list_index = prior_list_index + 6'd1;
+      list_open = 1'b1;
+    end
+  end
+
+  assign word_valid = took_end || (took && (prior_list_index != LAST_INDEX)) || word_waiting;
+  assign overflow_event = took && !port_word[END_BIT] && (prior_list_index == LAST_INDEX);
+  assign word = took ? port_word : prior_word;
+  assign word_region = took ? {prior_list_buffer, prior_list_step} : prior_word_region;
+  assign word_index = took ? prior_list_index : prior_word_index;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_buffer <= 1'b0;
-      list_step <= '0;
-      list_index <= '0;
-      list_open <= 1'b0;
-      word_valid <= 1'b0;
-      overflow_event <= 1'b0;
-      inj_ready <= 1'b0;
+      port_ready <= 1'b0;
+      prior_list_buffer <= 1'b0;
+      prior_list_step <= '0;
+      prior_list_index <= '0;
+      prior_list_open <= 1'b0;
+      word_waiting <= 1'b0;
+      ready_if_idle <= 1'b0;
+      ready_if_word <= 1'b0;
+      ready_if_end <= 1'b0;
     end else begin
-      if (inj_valid && inj_ready && inj_data[END_BIT]) begin
-        list_step <= list_step + 2'd1;
-        if (list_step == 2'd3) begin
-          list_buffer <= !list_buffer;
-        end
-        list_index <= '0;
-        list_open <= 1'b0;
-      end else if (inj_valid && inj_ready && (list_index != LAST_INDEX)) begin
-        list_index <= list_index + 6'd1;
-        list_open <= 1'b1;
-      end
-      word_valid <= (inj_valid && inj_ready && (inj_data[END_BIT] || (list_index != LAST_INDEX)))
-                 || (word_valid && !write_go);
-      overflow_event <= inj_valid && inj_ready && !inj_data[END_BIT] && (list_index == LAST_INDEX);
-      inj_ready <= ready_next(inj_valid && inj_ready, inj_data[END_BIT]);
+      port_ready <= inj_ready;
+      prior_list_buffer <= list_buffer;
+      prior_list_step <= list_step;
+      prior_list_index <= list_index;
+      prior_list_open <= list_open;
+      word_waiting <= word_valid && !write_go;
+      ready_if_idle <= stay_ready;
+      ready_if_word <= take_ready;
+      ready_if_end <= take_end_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (inj_valid && inj_ready) begin
-      word <= inj_data[ENTRY_BITS-1:0];
-      word_region <= {list_buffer, list_step};
-      word_index <= list_index;
-    end
+    prior_word <= word;
+    prior_word_region <= word_region;
+    prior_word_index <= word_index;
   end
 
   // The write stage holds its word for a cycle when a read that it blocked takes the port

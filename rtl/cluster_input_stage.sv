@@ -47,18 +47,13 @@ module cluster_input_stage
   logic [WORD_BITS-1:0] stage2_data;
 
   // Stage 1: west port register
+  // Load the port every cycle with no reset, enable or other logic in front of the flops.
+  // Such logic goes stale in Verilator when the testbench drives the port from a class
+  // method, and Yosys and synthesis split it out of the flops. port_in_reset stands in for
+  // the reset of port_valid.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      port_valid <= 1'b0;
-    end else begin
-      port_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      port_data <= in_data;
-    end
+    port_valid <= in_valid;
+    port_data <= in_data;
   end
 
   // Delay the controls by one cycle so that each decision uses the state of the cycle in

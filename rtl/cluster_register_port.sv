@@ -21,6 +21,10 @@ module cluster_register_port (
 );
 
   // cfg_clk side
+  logic        port_req;
+  logic        port_write;
+  logic [11:0] port_addr;
+  logic [31:0] port_wdata;
   logic        cfg_rst;
   logic        clk_in_reset;
   logic        clk_in_reset_n;
@@ -78,19 +82,29 @@ module cluster_register_port (
   assign clk_in_reset = !clk_in_reset_n;
   assign cfg_in_reset = !cfg_in_reset_n;
 
+  // Register the port with no logic in front of the flops. Such logic goes stale in
+  // a Verilator run when the testbench drives the port after waiting in a class method,
+  // and Yosys and synthesis split it out of the flops. This costs one cfg_clk cycle each way.
+  always_ff @(posedge cfg_clk) begin
+    port_req <= reg_req;
+    port_write <= reg_write;
+    port_addr <= reg_addr;
+    port_wdata <= reg_wdata;
+  end
+
   // The cfg_clk side steps through four states, given by (request, reg_ack): idle (0, 0),
   // waiting for the clk side (1, 0), acknowledged (1, 1) and releasing (0, 1).
   // The request flop and the held word are not cleared by cfg_rst_n. A request that the clk
   // side has performed therefore stays raised through the reset and is acknowledged again
   // from the held result, never performed twice. The request falls during the reset only if
   // the host lowers reg_req.
-  assign take_request = !request && !reg_ack && reg_req && !ack_seen && !clk_in_reset;
+  assign take_request = !request && !reg_ack && port_req && !ack_seen && !clk_in_reset;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      request <= request && reg_req;
+      request <= request && port_req;
     end else if (request) begin
-      if (!reg_req) begin
+      if (!port_req) begin
         request <= 1'b0;
       end
     end else if (take_request) begin
@@ -102,7 +116,7 @@ module cluster_register_port (
     if (cfg_rst) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
-    end else if (request && !reg_ack && reg_req && ack_seen) begin
+    end else if (request && !reg_ack && port_req && ack_seen) begin
       reg_ack <= 1'b1;
       reg_rdata <= held_rdata;
     end else if (!request && reg_ack && !ack_seen) begin
@@ -113,9 +127,9 @@ module cluster_register_port (
   // Hold the request word for the clk side
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst && take_request) begin
-      held_write <= reg_write;
-      held_addr <= reg_addr;
-      held_wdata <= reg_wdata;
+      held_write <= port_write;
+      held_addr <= port_addr;
+      held_wdata <= port_wdata;
     end
   end
 
