@@ -87,3 +87,14 @@ follows the table.
      -
      - 2,718.3 (19,681 cells)
      - `R6 <r6_top_outline.rst>`_
+   * - R7
+     - 1b451ef, fix a28bb1b
+     - prop_cluster
+     - ``signoff --only mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - `R7 <r7_cluster_mutants.rst>`_
