@@ -77,7 +77,7 @@ follows the table.
      - 2,883.6 (21,454 cells)
      - `R4 <r4_top_placement.rst>`_
    * - R6
-     - see record
+     - a28bb1b
      - prop_cluster
      - detailed placement
      - +31.7
