@@ -29,6 +29,7 @@ module prop_cluster_tb;
   localparam int PAD_CELLS = PAD_COLUMNS * STRIP_ROWS;
   localparam int SEGMENT_CELLS = SEGMENT_COLUMNS * STRIP_ROWS;
   localparam int LIST_ENTRIES = 63;
+  localparam int REGION_MARGIN = 64;
 
   // Stimulus choices
   localparam int PROFILE_MIXED = 0;
@@ -44,6 +45,7 @@ module prop_cluster_tb;
   localparam int ACK_TIMEOUT = 400;
   localparam int GROUP_SLACK = 400;
   localparam int MAX_REPORTS = 40;
+  localparam realtime CFG_WAKE_NS = 96.0;
 
   // Design ports
   logic clk;
@@ -101,6 +103,7 @@ module prop_cluster_tb;
   int max_cycles;
   int max_reports;
   int unsigned rng_state;
+  int unsigned noise_state;
 
   // Clocks
   real period_ns;
@@ -183,6 +186,11 @@ module prop_cluster_tb;
   // Injection host
   logic [63:0] inj_q[$];
   int inj_gate[$];
+  int inj_segment[$];
+  int inj_step[$];
+  bit inj_hold_reported;
+  int inj_hold_start;
+  int segment_seq[int];
   int inj_idle_percent;
   bit inj_ready_seen;
   int inj_words_taken;
@@ -212,6 +220,17 @@ module prop_cluster_tb;
   int cfg_low_samples;
   int cfg_release_cycle;
 
+  // Port values that the class computes for the module processes to drive
+  logic next_in_valid;
+  logic [127:0] next_in_data;
+  logic next_inj_valid;
+  logic [63:0] next_inj_data;
+  bit rst_pin_pending;
+  logic rst_pin_value;
+  realtime rst_pin_skew;
+  bit cfg_pulse_request;
+  realtime cfg_pulse_length;
+
   // Keep helpers and tests in a class, because Verilator inlines module tasks and functions at every call
   class bench;
 
@@ -221,6 +240,14 @@ module prop_cluster_tb;
       rng_state ^= rng_state >> 17;
       rng_state ^= rng_state << 5;
       return rng_state;
+    endfunction
+
+    // Values for fields that the DUT must ignore, from their own state so the stimulus stays the same
+    static function logic [44:0] random_noise();
+      noise_state ^= noise_state << 13;
+      noise_state ^= noise_state >> 17;
+      noise_state ^= noise_state << 5;
+      return {noise_state[12:0], noise_state ^ 32'h5A5A_3C3C};
     endfunction
 
     static function int random_range(input int low, input int high);
@@ -268,16 +295,12 @@ module prop_cluster_tb;
       $display("[%0d] %s", now, message);
     endfunction
 
-    // Drive rst_n after a small skew
-    static task drive_rst_pin(input logic value, input realtime skew);
-      fork
-        begin
-          #(skew);
-          rst_n = value;
-          clk_reset_since = value ? -1.0 : $realtime;
-        end
-      join_none
-    endtask
+    // Request an rst_n edge after a small skew
+    static function void drive_rst_pin(input logic value, input realtime skew);
+      rst_pin_value = value;
+      rst_pin_skew = skew;
+      rst_pin_pending = 1'b1;
+    endfunction
 
     // Reset the bench's own view of the clk domain
     static function void clear_clk_model();
@@ -302,6 +325,11 @@ module prop_cluster_tb;
       out_strips_model = 0;
       inj_q.delete();
       inj_gate.delete();
+      inj_segment.delete();
+      inj_step.delete();
+      inj_hold_reported = 1'b0;
+      inj_hold_start = -1;
+      segment_seq.delete();
       host_segment = 0;
       host_cells = 0;
       for (int s = 0; s < 4; s++) begin
@@ -343,6 +371,7 @@ module prop_cluster_tb;
       bit strip_end;
       strip_end = model_take(word, index);
       push_sequence(time_stamp, 1'b0, index, 0);
+      if (model_segment_start(index) >= 0) segment_seq[model_segment_start(index)] = seq_time.size() - 1;
       pass_taken++;
       if (strip_end && drain_armed) schedule_pads(time_stamp + 1, 0);
     endfunction
@@ -468,6 +497,33 @@ module prop_cluster_tb;
       out_next = j + 1;
     endfunction
 
+    // Fail a word held back long after tile s has passed the start of segment n - 1, because the region
+    // of segment n - 2 is released before that tile can retire its end marker. Holds of a few cycles
+    // for other reasons are let through.
+    static function void check_region_free();
+      int segment;
+      int step;
+      int position;
+      int free_cycle;
+      if (inj_hold_start < 0) inj_hold_start = now;
+      if (inj_hold_reported || inj_q.size() == 0 || !rst_n_state) return;
+      segment = inj_segment[0];
+      step = inj_step[0];
+      free_cycle = rst_release_cycle;
+      if (segment >= 2) begin
+        if (!segment_seq.exists(segment - 1)) return;
+        position = segment_seq[segment - 1] + (step + 1) * ALIGN_CELLS;
+        if (position >= seq_time.size()) return;
+        free_cycle = seq_time[position] + 3 + 14 * step;
+      end
+      if (free_cycle < inj_hold_start) free_cycle = inj_hold_start;
+      if (now > free_cycle + REGION_MARGIN) begin
+        fail($sformatf("inj_ready held a word of segment %0d step %0d for %0d cycles after its region was free",
+                       segment, step, now - free_cycle));
+        inj_hold_reported = 1'b1;
+      end
+    endfunction
+
     // inj_ready must stay low while the clk domain is in reset
     static function void check_inj_ready();
       if (!rst_n_state && now >= rst_assert_cycle + 4 && inj_ready !== 1'b0) fail("inj_ready high during reset");
@@ -512,17 +568,25 @@ module prop_cluster_tb;
         if (inj_q.size() > 0) begin
           void'(inj_q.pop_front());
           void'(inj_gate.pop_front());
+          void'(inj_segment.pop_front());
+          void'(inj_step.pop_front());
         end
+        inj_hold_reported = 1'b0;
+        inj_hold_start = -1;
         inj_words_taken++;
       end
-      if (inj_valid === 1'b1 && !inj_ready_seen) inj_stall_cycles++;
+      if (inj_valid === 1'b1 && !inj_ready_seen) begin
+        inj_stall_cycles++;
+        check_region_free();
+      end
       inj_ready_seen = (inj_ready === 1'b1);
+      if (inj_ready_seen) inj_hold_start = -1;
       if (inj_q.size() > 0 && inj_gate[0] < cells_presented && random_range(0, 99) >= inj_idle_percent) begin
-        inj_valid = 1'b1;
-        inj_data = inj_q[0];
+        next_inj_valid = 1'b1;
+        next_inj_data = inj_q[0];
       end else begin
-        inj_valid = 1'b0;
-        inj_data = {random32(), random32()};
+        next_inj_valid = 1'b0;
+        next_inj_data = {random32(), random32()};
       end
     endfunction
 
@@ -538,8 +602,8 @@ module prop_cluster_tb;
         filler_left--;
         cells_queued++;
       end
-      in_valid = entry.valid;
-      in_data = entry.valid ? entry.data : {random32(), random32(), random32(), random32()};
+      next_in_valid = entry.valid;
+      next_in_data = entry.valid ? entry.data : {random32(), random32(), random32(), random32()};
       if (entry.valid) begin
         cells_presented++;
         record_cell(entry.data);
@@ -547,11 +611,6 @@ module prop_cluster_tb;
     endfunction
 
     // Host side of the register port
-    static task cfg_step();
-      @(negedge cfg_clk);
-      #0.001;
-    endtask
-
     static task reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, input int hold = 0);
       host_write = write;
@@ -683,6 +742,8 @@ module prop_cluster_tb;
           row = staged_offset[i] % STRIP_ROWS;
           inj_q.push_back(ref_inj_word(staged_amp[i], row, col, segment, 1'b0));
           inj_gate.push_back(gate);
+          inj_segment.push_back(segment);
+          inj_step.push_back(step);
           if (kept >= LIST_ENTRIES) inj_overflow_model++;
           else if (late) inj_late_model[step]++;
           else inj_plan[plan_key(segment, step, col, row)] = ref_shot_scale(staged_amp[i], exp_shot_scale);
@@ -690,6 +751,8 @@ module prop_cluster_tb;
         end
         inj_q.push_back(ref_inj_word('0, 0, 0, segment, 1'b1));
         inj_gate.push_back(gate);
+        inj_segment.push_back(segment);
+        inj_step.push_back(step);
       end
       staged_step.delete();
       staged_offset.delete();
@@ -821,22 +884,20 @@ module prop_cluster_tb;
     endtask
 
     static task pulse_cfg_rst(input realtime length);
-      cfg_rst_n = 1'b0;
+      cfg_pulse_length = length;
       cfg_resets++;
-      #(length);
-      cfg_rst_n = 1'b1;
-      cfg_release_cycle = now;
+      cfg_pulse_request = 1'b1;
+      wait (!cfg_pulse_request);
     endtask
 
     // Start of every run: both resets at their minimum length
     static task start_up();
-      rst_n = 1'b0;
-      cfg_rst_n = 1'b0;
       rst_n_state = 1'b0;
       rst_hold = reset_cycles;
       clear_clk_model();
-      #(32.0);
-      cfg_rst_n = 1'b1;
+      cfg_pulse_length = 32.0;
+      cfg_pulse_request = 1'b1;
+      wait (!cfg_pulse_request);
       while (!(rst_n_state)) @(posedge clk);
       bench_live = 1'b1;
       note("resets released");
@@ -919,6 +980,8 @@ module prop_cluster_tb;
         if (int'(word[32:31]) != segment % 4) fail($sformatf("vector injection word %0d has tag %0d", i, word[32:31]));
         inj_q.push_back(word);
         inj_gate.push_back(-1);
+        inj_segment.push_back(segment);
+        inj_step.push_back(step);
         if (word[33]) begin
           step++;
           if (step == 4) begin
@@ -1137,6 +1200,80 @@ module prop_cluster_tb;
       wait_drained(4000);
       disable_cluster();
       check_registers("after the last pass", 1'b0);
+
+      // Abandon a strip at the end of its twelfth column and keep the length
+      abandon_strip(16, 12 * STRIP_ROWS);
+      enable_cluster();
+      run_pass(2, 16, DENSITY_SPARSE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
+      watch_out_strips();
+      disable_cluster();
+      check_registers("after an abandoned strip", 1'b0);
+
+      // Change the strip length between passes
+      write_strip_columns(5);
+      enable_cluster();
+      run_pass(3, 5, DENSITY_SPARSE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
+      watch_out_strips();
+      disable_cluster();
+      write_strip_columns(16);
+      check_registers("after a pass of five columns", 1'b0);
+    endtask
+
+    // Abandon strips in mid-column, and before a new strip length
+    static task test_abandon();
+      configure(PROFILE_MIXED, 16);
+      clear_counters();
+
+      // Abandon a strip in the middle of its thirteenth column
+      abandon_strip(16, 12 * STRIP_ROWS + 50);
+      enable_cluster();
+      run_pass(2, 16, DENSITY_SPARSE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
+      watch_out_strips();
+      disable_cluster();
+      check_registers("after a strip abandoned in mid-column", 1'b0);
+
+      // Abandon a strip while the next pass will use another length
+      abandon_strip(16, 12 * STRIP_ROWS);
+      write_strip_columns(5);
+      enable_cluster();
+      run_pass(3, 5, DENSITY_SPARSE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
+      watch_out_strips();
+      disable_cluster();
+      check_registers("after strips of five columns behind an abandoned strip", 1'b0);
+    endtask
+
+    // Send part of a strip and disable the cluster, so the next cell taken starts a strip
+    static task abandon_strip(input int columns, input int cells);
+      enable_cluster();
+      plan_strip(columns, DENSITY_NONE, GATE_ADVANCE, PROFILE_MIXED);
+      queue_cells(cells, PROFILE_MIXED);
+      host_cells -= columns * STRIP_ROWS - cells;
+      while (!(stream_q.size() == 0)) @(posedge clk);
+      wait_cycles(10);
+      disable_cluster();
+      model_abandon();
+      note($sformatf("strip of %0d columns abandoned after %0d cells", columns, cells));
+    endtask
+
+    // Read OUT_CELLS and OUT_STRIPS back to back until the pass has drained
+    static task watch_out_strips();
+      logic [31:0] value;
+      int low;
+      int reads;
+      reads = 0;
+      while (stream_q.size() > 0 || outputs_pending()) begin
+        low = out_strips_model;
+        reg_read32(REG_OUT_STRIPS, value);
+        if (int'(value) < low || int'(value) > out_strips_model)
+          fail($sformatf("OUT_STRIPS reads %0d in traffic, expected %0d to %0d", value, low, out_strips_model));
+        low = out_cells_model;
+        reg_read32(REG_OUT_CELLS, value);
+        if (int'(value) < low || int'(value) > out_cells_model)
+          fail($sformatf("OUT_CELLS reads %0d in traffic, expected %0d to %0d", value, low, out_cells_model));
+        reads++;
+      end
+      wait_drained(4000);
+      note($sformatf("OUT_STRIPS and OUT_CELLS read %0d times while the pass left", reads));
     endtask
 
     // Tags, empty segments, overflow and late entries
@@ -1489,10 +1626,20 @@ module prop_cluster_tb;
           release_time = $realtime + 150.0;
           reg_access(1'b1, REG_SHOT_SCALE, 32'h1234, value);
           if (ack_time < release_time) fail("request acknowledged during cfg reset");
+          if (ack_time > release_time + CFG_WAKE_NS)
+            fail($sformatf("request raised during cfg reset acknowledged %0.1f ns after the release",
+                           ack_time - release_time));
         end
       join
       exp_shot_scale = 16'h1234;
       reg_expect(REG_SHOT_SCALE, 32'h1234, "SHOT_SCALE written during cfg reset");
+
+      // Hold an acknowledged read and then a write across a long cfg_rst_n
+      hold_across_cfg_reset(1'b0, 32'h0);
+      if (host_rdata !== 32'h1234) fail($sformatf("SHOT_SCALE read across cfg_rst_n returned %h", host_rdata));
+      hold_across_cfg_reset(1'b1, 32'h2468);
+      exp_shot_scale = 16'h2468;
+      reg_expect(REG_SHOT_SCALE, 32'h2468, "SHOT_SCALE written across cfg_rst_n");
 
       // Clear a moving counter by a request raised during cfg reset
       track_drops = 1'b1;
@@ -1516,6 +1663,25 @@ module prop_cluster_tb;
       @(posedge clk);
       in_dropped_model = 0;
       drop_uncertain = 0;
+    endtask
+
+    // Assert cfg_rst_n while reg_ack is up, the port must drop reg_ack and raise it again after the release
+    static task hold_across_cfg_reset(input bit write, input logic [31:0] data);
+      logic [31:0] value;
+      realtime release_time;
+      fork
+        reg_access(write, REG_SHOT_SCALE, data, value, 40);
+        begin
+          while (!(reg_ack === 1'b1)) @(posedge clk);
+          wait_cycles(20);
+          pulse_cfg_rst(120.0);
+          release_time = $realtime;
+          while (!(reg_ack === 1'b1 || host_done)) @(posedge clk);
+          if (reg_ack !== 1'b1) fail("no reg_ack after cfg_rst_n ended with reg_req high");
+          else if (ack_time > release_time + CFG_WAKE_NS)
+            fail($sformatf("reg_ack rose %0.1f ns after cfg_rst_n ended", ack_time - release_time));
+        end
+      join
     endtask
 
     static task arm_drain_after_cfg_reset(input int end_serial);
@@ -1659,6 +1825,35 @@ module prop_cluster_tb;
     bench::drive_cells();
     bench::drive_injection();
     if (track_drops) dropped_at[now] = in_dropped_model;
+
+    // Drive the ports here and not in the class, because Verilator does not rerun the logic behind an
+    // input port on a write made inside a class method
+    in_valid = next_in_valid;
+    in_data = next_in_data;
+    inj_valid = next_inj_valid;
+    inj_data = next_inj_data;
+    if (rst_pin_pending) begin
+      rst_pin_pending = 1'b0;
+      fork
+        begin
+          #(rst_pin_skew);
+          rst_n = rst_pin_value;
+          clk_reset_since = rst_pin_value ? -1.0 : $realtime;
+        end
+      join_none
+    end
+  end
+
+  // Pulse cfg_rst_n on request
+  initial begin : cfg_reset_pulse
+    forever begin
+      wait (cfg_pulse_request);
+      cfg_rst_n = 1'b0;
+      #(cfg_pulse_length);
+      cfg_rst_n = 1'b1;
+      cfg_release_cycle = now;
+      cfg_pulse_request = 1'b0;
+    end
   end
 
   // inj_ready comes from a register, so it holds while inj_valid changes
@@ -1709,7 +1904,8 @@ module prop_cluster_tb;
       host_go = 1'b0;
 
       // Raise the request
-      bench::cfg_step();
+      @(negedge cfg_clk);
+      #0.001;
       reg_write = host_write;
       reg_addr = host_addr;
       reg_wdata = host_wdata;
@@ -1726,7 +1922,8 @@ module prop_cluster_tb;
 
       // Wait for the acknowledge and hold if asked
       forever begin
-        bench::cfg_step();
+        @(negedge cfg_clk);
+        #0.001;
         waited++;
         if (waited > ACK_TIMEOUT) begin
           bench::fail($sformatf("no reg_ack for address %h", host_addr));
@@ -1750,6 +1947,9 @@ module prop_cluster_tb;
           if (host_write && reg_rdata !== 32'h0) bench::fail($sformatf("reg_rdata %h after a write", reg_rdata));
           if (held >= host_hold) break;
           held++;
+
+          // Change the fields once reg_ack is up, which the handshake allows
+          {reg_write, reg_addr, reg_wdata} = bench::random_noise();
         end else if (acked) begin
           if (cfg_resets == cfg_base) bench::fail($sformatf("reg_ack of address %h fell while reg_req was high", host_addr));
           acked = 1'b0;
@@ -1762,7 +1962,8 @@ module prop_cluster_tb;
       reg_req = 1'b0;
       waited = 0;
       while (reg_ack !== 1'b0) begin
-        bench::cfg_step();
+        @(negedge cfg_clk);
+        #0.001;
         waited++;
         if (waited > ACK_TIMEOUT) begin
           bench::fail("reg_ack stuck high");
@@ -1771,6 +1972,11 @@ module prop_cluster_tb;
       end
       host_done = 1'b1;
     end
+  end
+
+  // Scramble the request fields while reg_req is low
+  always @(negedge cfg_clk) begin
+    if (reg_req === 1'b0 && bench_live) {reg_write, reg_addr, reg_wdata} = bench::random_noise();
   end
 
   // Run the register dump as one process too
@@ -1820,6 +2026,7 @@ module prop_cluster_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    noise_state = 32'h2545_F491 ^ (seed * 32'h0001_0003);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     period_ns = 0.943;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1839,7 +2046,9 @@ module prop_cluster_tb;
     ack_time = 0.0;
     clocks_ready = 1'b1;
 
-    // Quiet inputs
+    // Quiet inputs, both resets low
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
     in_valid = 1'b0;
     in_data = '0;
     inj_valid = 1'b0;
@@ -1852,6 +2061,12 @@ module prop_cluster_tb;
     test_mode = 1'b0;
     scan_in = '0;
     rst_request = 0;
+    rst_pin_pending = 1'b0;
+    cfg_pulse_request = 1'b0;
+    next_in_valid = 1'b0;
+    next_in_data = '0;
+    next_inj_valid = 1'b0;
+    next_inj_data = '0;
     rst_assert_cycle = 0;
     rst_release_cycle = 0;
     out_grace_until = 0;
@@ -1869,6 +2084,7 @@ module prop_cluster_tb;
     vector_index = 0;
     inj_idle_percent = 0;
     inj_ready_seen = 1'b0;
+    inj_hold_start = -1;
     inj_words_taken = 0;
     inj_stall_cycles = 0;
     ack_prev = 1'b0;
@@ -1881,7 +2097,7 @@ module prop_cluster_tb;
     bench::note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
     bench::start_up();
     case (test_name)
-      "workload", "vectors", "enable": max_cycles = 40000;
+      "workload", "vectors", "enable", "abandon": max_cycles = 40000;
       "registers", "drain", "capacity", "resets": max_cycles = 70000;
       "cfg_rst_sweep": max_cycles = 120000;
       "rst_sweep": max_cycles = 160000;
@@ -1898,6 +2114,7 @@ module prop_cluster_tb;
       "cfg_rst_sweep": bench::test_cfg_rst_sweep();
       "resets": bench::test_resets();
       "enable": bench::test_enable();
+      "abandon": bench::test_abandon();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();

@@ -16,6 +16,7 @@ package prop_cluster_tb_model;
   // Strips in arrival order
   int strip_base [MAX_STRIPS];
   int strip_columns [MAX_STRIPS];
+  int strip_length [MAX_STRIPS];
   int strip_first_segment [MAX_STRIPS];
   int strip_done [MAX_STRIPS][5];
   ref_qtable_t strip_qtable [MAX_STRIPS];
@@ -55,6 +56,7 @@ package prop_cluster_tb_model;
       current_strip = sid;
       strip_base[sid] = taken_count;
       strip_columns[sid] = columns_setting;
+      strip_length[sid] = columns_setting * STRIP_ROWS;
       strip_first_segment[sid] = segment_count;
       strip_qtable[sid] = qtable_setting;
       for (int s = 0; s < 5; s++) strip_done[sid][s] = 0;
@@ -74,10 +76,28 @@ package prop_cluster_tb_model;
     return 1'b0;
   endfunction
 
+  // Cut the strip in progress short, as a disable in mid-strip does
+  function automatic void model_abandon();
+    if (strip_fill == 0) return;
+    strip_length[current_strip] = strip_fill;
+    strip_fill = 0;
+  endfunction
+
+  // Segment that a taken cell starts, or -1
+  function automatic int model_segment_start(input int index);
+    int sid;
+    int position;
+    sid = cell_strip[index & MODEL_MASK];
+    position = index - strip_base[sid];
+    if (position % (SEGMENT_COLUMNS * STRIP_ROWS) != 0) return -1;
+    return strip_first_segment[sid] + position / (SEGMENT_COLUMNS * STRIP_ROWS);
+  endfunction
+
   // Pressure of a stage word, zero outside the strip
   function automatic logic signed [19:0] neighbour(input int sid, input int stage, input int col, input int row);
     int index;
     if (!ref_in_strip(col, row, strip_columns[sid])) return '0;
+    if (col * STRIP_ROWS + row >= strip_length[sid]) return '0;
     index = strip_base[sid] + col * STRIP_ROWS + row;
     return ref_word_p(stage_word[stage][index & MODEL_MASK]);
   endfunction
@@ -111,7 +131,7 @@ package prop_cluster_tb_model;
   function automatic bit ensure_stage(input int sid, input int stage, input int position);
     int target [5];
     int last;
-    last = strip_columns[sid] * STRIP_ROWS - 1;
+    last = strip_length[sid] - 1;
     target[stage] = position;
     for (int s = stage; s > 0; s--) begin
       target[s - 1] = target[s] + ALIGN_CELLS;

@@ -939,6 +939,17 @@ module prop_tile_tb;
     load_table(MODE_RANDOM);
     real_strip(3, MODE_CLASSES, 0, 3);
     real_strip(1, MODE_RANDOM, 30, 3);
+
+    // Stop a strip in its second column, then start narrow strips with sof
+    $display("reset: rst in mid-strip, then strips of one column with sof");
+    plan_lists(2, 3, MODE_RANDOM);
+    for (int index = 0; index < ROWS + 70; index++)
+      tick(1'b1, index == 0, 1'b0, make_word(MODE_RANDOM, index / ROWS, index % ROWS));
+    reset_tile(RESET_CYCLES);
+    load_table(MODE_RANDOM);
+    real_strip(1, MODE_RANDOM, 0, 3);
+    real_strip(1, MODE_CLASSES, 0, 3);
+    real_strip(3, MODE_RANDOM, 0, 3);
     flush();
   endtask
 
