@@ -248,7 +248,10 @@ Rules for writes:
   The first cell taken after it is row 0 of column 0 of a strip. Cells that
   arrive while the cluster is disabled are dropped and counted. With
   ``ENABLE`` at 0 no real cell is taken, but a drain that is armed or running
-  goes on.
+  goes on. Clear ``ENABLE`` only after a drain has ended. If you clear it
+  while a strip is in progress, that strip is abandoned, and the output cells
+  and the ``OUT_CELLS`` and ``OUT_STRIPS`` counters are undefined until the
+  next ``rst_n``, because the tiles still hold part of the strip.
 - ``DRAIN`` written as 1 arms a drain. It reads as 1 until the last pad has been
   inserted. A second arm while one is pending has no effect. Writing 0 has no
   effect.
