@@ -33,7 +33,8 @@
       "+test=rst_sweep",
       "+test=cfg_rst_sweep",
       "+test=resets +seed=3",
-      "+test=enable"
+      "+test=enable",
+      "+test=abandon"
     ]
   },
   "spec": "doc/interface.rst",

@@ -169,6 +169,8 @@ module prop_cluster_tb;
   // Output side
   int out_cells_model;
   int out_strips_model;
+  bit outputs_undefined;
+  int quiet_from;
   bit measure;
   int measure_cells;
   int measure_first;
@@ -323,6 +325,7 @@ module prop_cluster_tb;
       pass_taken = 0;
       out_cells_model = 0;
       out_strips_model = 0;
+      outputs_undefined = 1'b0;
       inj_q.delete();
       inj_gate.delete();
       inj_segment.delete();
@@ -433,6 +436,13 @@ module prop_cluster_tb;
       logic [127:0] expected;
       bit known;
       if (now <= out_grace_until) return;
+
+      // Output cells stay undefined after an abandoned strip, but nothing may leave once the cells in flight are out
+      if (outputs_undefined) begin
+        if (enable_mode == 0 && now > quiet_from && out_valid !== 1'b0) fail("out_valid after an abandoned strip with no cell taken");
+        return;
+      end
+
       j = out_next;
       while (j < seq_pad.size() && seq_pad[j]) j++;
       out_next = j;
@@ -729,34 +739,42 @@ module prop_cluster_tb;
       staged_amp.push_back(amp);
     endfunction
 
-    // Send the four lists of one segment, the entries must land unless late
-    static function void send_segment(input int segment, input int gate, input bit late);
+    static function void queue_word(input logic [63:0] word, input int gate, input int segment, input int step);
+      inj_q.push_back(word);
+      inj_gate.push_back(gate);
+      inj_segment.push_back(segment);
+      inj_step.push_back(step);
+    endfunction
+
+    // Send the staged list of one step, the entries must land unless late
+    static function void send_list(input int segment, input int step, input int gate, input bit late);
       int kept;
       int col;
       int row;
-      for (int step = 0; step < 4; step++) begin
-        kept = 0;
-        foreach (staged_step[i]) begin
-          if (staged_step[i] != step) continue;
-          col = staged_offset[i] / STRIP_ROWS;
-          row = staged_offset[i] % STRIP_ROWS;
-          inj_q.push_back(ref_inj_word(staged_amp[i], row, col, segment, 1'b0));
-          inj_gate.push_back(gate);
-          inj_segment.push_back(segment);
-          inj_step.push_back(step);
-          if (kept >= LIST_ENTRIES) inj_overflow_model++;
-          else if (late) inj_late_model[step]++;
-          else inj_plan[plan_key(segment, step, col, row)] = ref_shot_scale(staged_amp[i], exp_shot_scale);
-          kept++;
-        end
-        inj_q.push_back(ref_inj_word('0, 0, 0, segment, 1'b1));
-        inj_gate.push_back(gate);
-        inj_segment.push_back(segment);
-        inj_step.push_back(step);
+      kept = 0;
+      foreach (staged_step[i]) begin
+        if (staged_step[i] != step) continue;
+        col = staged_offset[i] / STRIP_ROWS;
+        row = staged_offset[i] % STRIP_ROWS;
+        queue_word(ref_inj_word(staged_amp[i], row, col, segment, 1'b0), gate, segment, step);
+        if (kept >= LIST_ENTRIES) inj_overflow_model++;
+        else if (late) inj_late_model[step]++;
+        else inj_plan[plan_key(segment, step, col, row)] = ref_shot_scale(staged_amp[i], exp_shot_scale);
+        kept++;
       end
-      staged_step.delete();
-      staged_offset.delete();
-      staged_amp.delete();
+      queue_word(ref_inj_word('0, 0, 0, segment, 1'b1), gate, segment, step);
+
+      // Drop the sent entries from the stage
+      for (int i = staged_step.size() - 1; i >= 0; i--) begin
+        if (staged_step[i] != step) continue;
+        staged_step.delete(i);
+        staged_offset.delete(i);
+        staged_amp.delete(i);
+      end
+    endfunction
+
+    static function void send_segment(input int segment, input int gate, input bit late);
+      for (int step = 0; step < 4; step++) send_list(segment, step, gate, late);
     endfunction
 
     // Entries of one step in one segment, at least 16 cells apart across segments
@@ -978,10 +996,7 @@ module prop_cluster_tb;
       for (int i = 0; i < word_count; i++) begin
         word = vector_inj[i];
         if (int'(word[32:31]) != segment % 4) fail($sformatf("vector injection word %0d has tag %0d", i, word[32:31]));
-        inj_q.push_back(word);
-        inj_gate.push_back(-1);
-        inj_segment.push_back(segment);
-        inj_step.push_back(step);
+        queue_word(word, -1, segment, step);
         if (word[33]) begin
           step++;
           if (step == 4) begin
@@ -1201,13 +1216,15 @@ module prop_cluster_tb;
       disable_cluster();
       check_registers("after the last pass", 1'b0);
 
-      // Abandon a strip at the end of its twelfth column and keep the length
+      // Abandon a strip at the end of its twelfth column, then run a pass of the same length after rst_n
       abandon_strip(16, 12 * STRIP_ROWS);
+      reset_after_abandon(150);
+      configure(PROFILE_MIXED, 16);
       enable_cluster();
       run_pass(2, 16, DENSITY_SPARSE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
       watch_out_strips();
       disable_cluster();
-      check_registers("after an abandoned strip", 1'b0);
+      check_registers("after the pass that followed the abandoned strip", 1'b0);
 
       // Change the strip length between passes
       write_strip_columns(5);
@@ -1219,40 +1236,136 @@ module prop_cluster_tb;
       check_registers("after a pass of five columns", 1'b0);
     endtask
 
-    // Abandon strips in mid-column, and before a new strip length
+    // Abandon strips in mid-column and at a column boundary, each cleared by rst_n before a pass of another length
     static task test_abandon();
+      int first_serial;
       configure(PROFILE_MIXED, 16);
       clear_counters();
 
       // Abandon a strip in the middle of its thirteenth column
       abandon_strip(16, 12 * STRIP_ROWS + 50);
-      enable_cluster();
-      run_pass(2, 16, DENSITY_SPARSE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
-      watch_out_strips();
-      disable_cluster();
-      check_registers("after a strip abandoned in mid-column", 1'b0);
+      reset_after_abandon(300);
 
-      // Abandon a strip while the next pass will use another length
-      abandon_strip(16, 12 * STRIP_ROWS);
-      write_strip_columns(5);
+      // Run two strips of 24 columns, with lists loaded before the first cell
+      configure(PROFILE_MIXED, 24);
       enable_cluster();
-      run_pass(3, 5, DENSITY_SPARSE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
+      load_held_lists();
+      first_serial = cells_queued;
+      queue_cells(2 * 24 * STRIP_ROWS, PROFILE_MIXED);
+      note("two strips of 24 columns queued");
+      arm_drain_in_strip(first_serial + 24 * STRIP_ROWS, first_serial + 2 * 24 * STRIP_ROWS);
       watch_out_strips();
       disable_cluster();
-      check_registers("after strips of five columns behind an abandoned strip", 1'b0);
+      check_registers("after strips of 24 columns", 1'b1);
+
+      // Abandon a strip of 24 columns at the end of its twelfth column
+      abandon_strip(24, 12 * STRIP_ROWS);
+      reset_after_abandon(200);
+
+      // Run three strips of five columns
+      configure(PROFILE_MIXED, 5);
+      enable_cluster();
+      load_colliding_lists(5 * STRIP_ROWS);
+      first_serial = cells_queued;
+      queue_cells(3 * 5 * STRIP_ROWS, PROFILE_MIXED);
+      note("three strips of five columns queued");
+      arm_drain_in_strip(first_serial + 2 * 5 * STRIP_ROWS, first_serial + 3 * 5 * STRIP_ROWS);
+      watch_out_strips();
+      disable_cluster();
+      check_registers("after strips of five columns", 1'b0);
     endtask
 
-    // Send part of a strip and disable the cluster, so the next cell taken starts a strip
+    // Send part of a strip and clear ENABLE, which leaves the outputs undefined until rst_n
     static task abandon_strip(input int columns, input int cells);
       enable_cluster();
       plan_strip(columns, DENSITY_NONE, GATE_ADVANCE, PROFILE_MIXED);
       queue_cells(cells, PROFILE_MIXED);
-      host_cells -= columns * STRIP_ROWS - cells;
       while (!(stream_q.size() == 0)) @(posedge clk);
       wait_cycles(10);
       disable_cluster();
-      model_abandon();
+      outputs_undefined = 1'b1;
+      quiet_from = now + 100;
       note($sformatf("strip of %0d columns abandoned after %0d cells", columns, cells));
+    endtask
+
+    // Check what stays defined after an abandoned strip, then apply rst_n at its minimum length
+    static task reset_after_abandon(input int dropped_cells);
+      queue_cells(dropped_cells, PROFILE_MIXED);
+      while (!(stream_q.size() == 0 && now > quiet_from + 20)) @(posedge clk);
+      check_registers("after the abandoned strip", 1'b0);
+      pulse_rst(reset_cycles);
+      note("rst_n applied after the abandoned strip");
+      check_registers("after rst_n", 1'b1);
+    endtask
+
+    // Load the lists of four segments after rst_n with no cell moving, so that no tile reads while segment 2
+    // goes in. Its first word goes to a free region of buffer 0 while the same region of buffer 1 is busy.
+    static task load_held_lists();
+      int stalls;
+      int held;
+      int offset;
+
+      // Fill the prefetch queues of tiles 0 to 2 with the end marker of segment 0 and an entry of segment 1
+      send_segment(0, -1, 1'b0);
+      for (int step = 0; step < 3; step++) begin
+        offset = random_range(1, 7) * STRIP_ROWS + random_range(0, STRIP_ROWS - 1);
+        stage_entry(step, offset, random_amp(PROFILE_MIXED));
+        last_entry[step] = SEGMENT_CELLS + offset;
+        send_list(1, step, -1, 1'b0);
+      end
+      while (!(inj_q.size() == 0)) @(posedge clk);
+      wait_cycles(60);
+
+      // Send the step 3 list of segment 1 and all of segment 2, whose regions are free
+      stalls = inj_stall_cycles;
+      send_list(1, 3, -1, 1'b0);
+      for (int step = 0; step < 4; step++) stage_spaced(step, 24 * STRIP_ROWS, SEGMENT_CELLS, 4, 1'b0, PROFILE_MIXED);
+      send_segment(2, -1, 1'b0);
+      while (!(inj_q.size() == 0)) @(posedge clk);
+      wait_cycles(4);
+      if (inj_stall_cycles != stalls)
+        fail($sformatf("inj_ready held words for %0d cycles while their regions were free", inj_stall_cycles - stalls));
+
+      // Send segment 3, whose step 0 region still holds the list of segment 1
+      for (int step = 0; step < 4; step++)
+        stage_spaced(step, 24 * STRIP_ROWS + SEGMENT_CELLS, 8 * STRIP_ROWS, 2, 1'b0, PROFILE_MIXED);
+      send_segment(3, -1, 1'b0);
+      held = inj_q.size();
+      wait_cycles(100);
+      if (inj_q.size() != held) fail("a word of segment 3 was taken while segment 1 held its region");
+      note($sformatf("lists of segments 0 to 3 loaded, %0d words held back until the cells start", inj_q.size()));
+      host_segment = 4;
+      host_cells = 2 * 24 * STRIP_ROWS;
+    endtask
+
+    // Load the lists of three one-segment strips after rst_n, with no cell moving. Tile 0 keeps the step 0
+    // region of buffer 0 busy, and tiles 1 and 2 wait in buffer 1 for lists that are written back to back.
+    static task load_colliding_lists(input int cells);
+      int stalls;
+
+      // Fill the prefetch queue of tile 0 with two entries of segment 0, and give tiles 1 and 2 their end markers
+      stage_spaced(0, 0, cells, 2, 1'b1, PROFILE_MIXED);
+      for (int step = 0; step < 3; step++) send_list(0, step, -1, 1'b0);
+      while (!(inj_q.size() == 0)) @(posedge clk);
+      wait_cycles(30);
+
+      // Send the step 3 end marker of segment 0, which sends the next word to the free step 0 region of buffer 1
+      stalls = inj_stall_cycles;
+      send_list(0, 3, -1, 1'b0);
+      send_list(1, 0, -1, 1'b0);
+      while (!(inj_q.size() == 0)) @(posedge clk);
+      wait_cycles(4);
+      if (inj_stall_cycles != stalls)
+        fail($sformatf("inj_ready held the first word of segment 1 for %0d cycles while its region was free",
+                       inj_stall_cycles - stalls));
+
+      // Send empty lists for tiles 1 and 2 with the step 3 words right behind, so that writes meet blocked reads
+      stage_spaced(3, cells, cells, 4, 1'b1, PROFILE_MIXED);
+      for (int step = 1; step < 4; step++) send_list(1, step, -1, 1'b0);
+      for (int step = 0; step < 4; step++) stage_spaced(step, 2 * cells, cells, 2, 1'b0, PROFILE_MIXED);
+      send_segment(2, -1, 1'b0);
+      host_segment = 3;
+      host_cells = 3 * cells;
     endtask
 
     // Read OUT_CELLS and OUT_STRIPS back to back until the pass has drained
@@ -1350,6 +1463,32 @@ module prop_cluster_tb;
       check_registers("after rst_n", 1'b1);
     endtask
 
+    // Send full lists of steps 1 to 3 while tile 0 takes entries from the same buffer, so that every read it
+    // needs meets a write. Two segments cover both buffers.
+    static task pass_shared_buffer();
+      int first_serial;
+      int base;
+      write_strip_columns(32);
+      enable_cluster();
+      first_serial = cells_queued;
+      for (int n = 0; n < 2; n++) begin
+        base = host_cells + n * SEGMENT_CELLS;
+        stage_spaced(0, base, SEGMENT_CELLS, LIST_ENTRIES, 1'b1, PROFILE_SMALL);
+        send_list(host_segment + n, 0, n == 0 ? -1 : first_serial + 300, 1'b0);
+        for (int step = 1; step < 4; step++) begin
+          stage_spaced(step, base, SEGMENT_CELLS, LIST_ENTRIES, 1'b1, PROFILE_SMALL);
+          send_list(host_segment + n, step, first_serial + n * SEGMENT_CELLS + 300, 1'b0);
+        end
+      end
+      host_segment += 2;
+      host_cells += 32 * STRIP_ROWS;
+      queue_cells(32 * STRIP_ROWS, PROFILE_SMALL);
+      note("strip of 32 columns queued, lists of steps 1 to 3 held until tile 0 is in each segment");
+      arm_drain_in_strip(first_serial, first_serial + 32 * STRIP_ROWS);
+      wait_drained(6000);
+      disable_cluster();
+    endtask
+
     // One pass of strips with full lists
     static task pass_full(input int columns, input int strips, input int gate_mode, input int gap);
       int first_serial;
@@ -1403,6 +1542,7 @@ module prop_cluster_tb;
       pass_full(2, 3, GATE_ADVANCE, 0);
       pass_full(8, 3, GATE_SEGMENT, 0);
       pass_full(9, 2, GATE_SEGMENT, 500);
+      pass_shared_buffer();
       note($sformatf("injection words held back by inj_ready in %0d cycles", inj_stall_cycles));
       if (inj_stall_cycles == 0) fail("inj_ready never held a word back");
       check_registers("after the capacity passes", 1'b0);
@@ -1655,6 +1795,20 @@ module prop_cluster_tb;
       reg_read32(REG_IN_DROPPED, value);
       if (int'(value) > dropped_at[ack_cycle] - dropped_at[cfg_release_cycle] + 4)
         fail($sformatf("IN_DROPPED %0d: the clear was performed before cfg_rst_n ended", value));
+
+      // Raise the clear just after cfg_rst_n falls, so that both are sampled by the same cfg_clk edge
+      @(posedge cfg_clk);
+      fork
+        begin
+          @(negedge cfg_clk);
+          pulse_cfg_rst(200.0);
+        end
+        reg_access(1'b1, REG_IN_DROPPED, 32'h0, value);
+      join
+      reg_read32(REG_IN_DROPPED, value);
+      if (int'(value) > dropped_at[ack_cycle] - dropped_at[cfg_release_cycle] + 4)
+        fail($sformatf("IN_DROPPED %0d: a clear raised with cfg_rst_n was performed before the reset ended", value));
+      note($sformatf("clear raised with cfg_rst_n: %0d cells counted after it", value));
       @(posedge clk);
       filler_left = 0;
       track_drops = 1'b0;
@@ -2006,8 +2160,10 @@ module prop_cluster_tb;
         in_dropped_model = int'(value);
         drop_uncertain = 0;
       end
-      bench::reg_expect(REG_OUT_CELLS, 32'(out_cells_model), "OUT_CELLS");
-      bench::reg_expect(REG_OUT_STRIPS, 32'(out_strips_model), "OUT_STRIPS");
+      if (!outputs_undefined) begin
+        bench::reg_expect(REG_OUT_CELLS, 32'(out_cells_model), "OUT_CELLS");
+        bench::reg_expect(REG_OUT_STRIPS, 32'(out_strips_model), "OUT_STRIPS");
+      end
       for (int s = 0; s < 4; s++)
         bench::reg_expect(REG_INJ_LATE + 12'(s), 32'(inj_late_model[s]), $sformatf("INJ_LATE%0d", s));
       bench::reg_expect(REG_INJ_OVERFLOW, 32'(inj_overflow_model), "INJ_OVERFLOW");
@@ -2097,8 +2253,8 @@ module prop_cluster_tb;
     bench::note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
     bench::start_up();
     case (test_name)
-      "workload", "vectors", "enable", "abandon": max_cycles = 40000;
-      "registers", "drain", "capacity", "resets": max_cycles = 70000;
+      "workload", "vectors", "enable": max_cycles = 40000;
+      "registers", "drain", "capacity", "resets", "abandon": max_cycles = 70000;
       "cfg_rst_sweep": max_cycles = 120000;
       "rst_sweep": max_cycles = 160000;
       default: max_cycles = 200000;

@@ -76,13 +76,6 @@ package prop_cluster_tb_model;
     return 1'b0;
   endfunction
 
-  // Cut the strip in progress short, as a disable in mid-strip does
-  function automatic void model_abandon();
-    if (strip_fill == 0) return;
-    strip_length[current_strip] = strip_fill;
-    strip_fill = 0;
-  endfunction
-
   // Segment that a taken cell starts, or -1
   function automatic int model_segment_start(input int index);
     int sid;
