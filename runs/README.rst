@@ -98,3 +98,14 @@ follows the table.
      -
      -
      - `R7 <r7_cluster_mutants.rst>`_
+   * - R8
+     - 3d8f7d0
+     - both
+     - ``signoff --only mutants``, two draws
+     -
+     -
+     -
+     -
+     -
+     -
+     - `R8 <r8_mutant_survivors.rst>`_
