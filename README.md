@@ -27,6 +27,8 @@ check of `signoff` is still open.
 | Tile latency, gap-free | at most 275 cycles | 272 | `signoff --only bench`, prop_tile, 334a3fb |
 | Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | `signoff --only bench`, prop_cluster, 334a3fb |
 | Throughput | 1,000 cells per 1,000 cycles | 1,000 | same runs |
+| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | `signoff --only coverage` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | tile 28 and 20, top 28 and 20 | R8 |
 | Tile setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +31.3 ps | R3, 2cf9a61 |
 | Top setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +31.7 ps | R6 |
 | Hold at FF, uncertainty 5 ps (A0) | 0 ps | not measured, no clock tree | |
@@ -74,9 +76,10 @@ This is what CI runs (`.ci/run`). It checks the lock, runs both testbenches
 with coverage and mutants through `signoff`, runs the model's own test,
 synthesizes and places the tile, synthesizes the top, runs `signoff --early`
 on both levels, builds the tile floorplan at one, two and three mechanisms,
-and holds the floorplans to the floorplan and scan targets. It ends with a
-line such as `9 passed, 0 failed, 1 open`. A step that is open (the scan
-chains are not stitched yet) does not fail CI, and is listed.
+floorplans the top, and holds the floorplans to the floorplan and scan
+targets. It takes about 11 minutes on 15 cores and ends with a line such as
+`11 passed, 0 failed, 4 open`. A step that is open (the scan chains are not
+stitched yet) does not fail CI, and is listed.
 
 ## Build
 
