@@ -41,7 +41,7 @@ define stage
 	echo "[$(LEVEL)] $(1) done in $$seconds s"
 endef
 
-.PHONY: all synth floorplan pdn global_place place abstract image readme-image ci-place floorplan-mechanisms test clean FORCE
+.PHONY: all synth floorplan pdn global_place place scan cts route finish abstract image readme-image ci-place floorplan-mechanisms test clean FORCE
 
 all: place
 
@@ -50,6 +50,10 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 global_place: $(BUILD_DIR)/4_1_global_place.odb
 place: $(BUILD_DIR)/4_place.odb
+scan: $(BUILD_DIR)/4_2_scan.odb
+cts: $(BUILD_DIR)/5_1_cts.odb
+route: $(BUILD_DIR)/5_2_route.odb
+finish: $(BUILD_DIR)/6_final.gds
 
 # Synthesis
 $(STAMPS)/synth: FORCE
@@ -86,6 +90,37 @@ $(STAMPS)/place: $(BUILD_DIR)/4_1_global_place.odb FORCE
 
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place
 	$(call stage,4_place,openroad -no_init -no_splash -exit flow/place.tcl)
+
+# Scan stitching
+$(STAMPS)/scan: $(BUILD_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ flow/scan.tcl $(SESSION) $(BUILD_DIR)/4_place.odb
+
+$(BUILD_DIR)/4_2_scan.odb: $(STAMPS)/scan
+	$(call stage,4_2_scan,openroad -no_init -no_splash -exit flow/scan.tcl)
+
+# Clock tree and timing repair
+$(STAMPS)/cts: $(BUILD_DIR)/4_2_scan.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl $(SESSION) $(BUILD_DIR)/4_2_scan.odb
+
+$(BUILD_DIR)/5_1_cts.odb: $(STAMPS)/cts
+	$(call stage,5_1_cts,openroad -no_init -no_splash -exit flow/cts.tcl)
+
+# Global and detailed routing, antennas and fill
+$(STAMPS)/route: $(BUILD_DIR)/5_1_cts.odb FORCE
+	@$(STAMP) $@ flow/route.tcl $(SESSION) $(BUILD_DIR)/5_1_cts.odb
+
+$(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route
+	$(call stage,5_2_route,openroad -no_init -no_splash -exit flow/route.tcl)
+
+# Final database, netlist, reports and GDS
+$(STAMPS)/finish: $(BUILD_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/gds.sh $(SESSION) $(BUILD_DIR)/5_2_route.odb
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
+	$(call stage,6_final,openroad -no_init -no_splash -exit flow/finish.tcl)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	$(call stage,6_gds,sh flow/gds.sh)
 
 # Abstract of the placed tile, one session for each corner
 $(STAMPS)/abstract: $(BUILD_DIR)/4_place.odb FORCE

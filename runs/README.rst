@@ -109,3 +109,14 @@ follows the table.
      -
      -
      - `R8 <r8_mutant_survivors.rst>`_
+   * - R9
+     - see record
+     - prop_tile
+     - GDS, full ``signoff``
+     - +4.5
+     - 0
+     - -6.1
+     - 0
+     - 0
+     - 3,602.7 (25,374 cells)
+     - `R9 <r9_tile_first_signoff.rst>`_

@@ -36,5 +36,24 @@ set max_transition_ps 80
 set setup_margin_ps 30
 set slvt_cap_percent 35
 
+# Scan
+set scan_chains 4
+set scan_column_um 4.32
+
+# Clock tree
+# BUFx12 with M5 wire values keeps the insertion delay short, and clusters of 16 sinks keep the
+# leaf slew under the 60 ps clock limit at the slow corner.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+set hold_margin_ps 8
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 # Layout picture
 set image_resolution 0.12
