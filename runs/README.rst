@@ -110,7 +110,7 @@ follows the table.
      -
      - `R8 <r8_mutant_survivors.rst>`_
    * - R9
-     - see record
+     - f02450c, without its tie change
      - prop_tile
      - GDS, full ``signoff``
      - +4.5

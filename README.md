@@ -18,9 +18,12 @@ It is made by `make readme-image LEVEL=prop_cluster`.
 ## Status
 
 The design is not signed off. Both levels are placed at 943 ps and meet setup
-at the slow corner with ideal clocks. Scan stitching, clock trees, routing,
-GDS and the full `signoff run` come next, so every layout, timing and deck
-check of `signoff` is still open.
+at the slow corner with ideal clocks. The tile has also been taken through
+scan stitching, its clock tree, routing and GDS, and its first full `signoff
+run` (R9) passed DRC, LVS, equivalence and gate simulation but missed on
+clock slew, a 6 ps hold path, tie-net slew, IR drop and the RTL comparison.
+Those misses stand in `signoff/pending`. The top has not been routed, so its
+layout, timing and deck checks have not run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -31,16 +34,16 @@ check of `signoff` is still open.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | tile 28 and 20, top 28 and 20 | R8 |
 | Tile setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +31.3 ps | R3, 2cf9a61 |
 | Top setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +31.7 ps | R6 |
-| Hold at FF, uncertainty 5 ps (A0) | 0 ps | not measured, no clock tree | |
+| Hold, uncertainty 5 ps (A0) | 0 ps | tile -6.1 ps at SS on a scan input, top not measured | R9 |
 | Max data transition | 100 ps (A0), flow repairs to 80 ps | not measured after routing | |
-| Clock net transition | 60 ps | not measured, no clock tree | |
+| Clock net transition | 60 ps | tile 105.9 ps at TT on one branch, top not measured | R9 |
 | SLVT share | at most 35% | tile 0.7%, top 0.8% | R3, R6 |
 | Tile utilization | 54% | 54.0% of the free core at the floorplan, 55.1% placed | R3 |
 | Block outline | about 3.2:1 | 403.8 x 125.8 um, 3.21:1 | R6 |
 | Top channels | at most 12 um | 10.4 um | R6 |
 | Tile cells (estimate about 27,000) | | 23,353 placed | R3 |
 | Top's own cells (estimate about 15,000) | | 19,681 placed | R6 |
-| Static IR drop | 0.5% tile, 2.5% top | not measured | |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.69%, top not measured | R9 |
 
 Setup figures are at SS, 0.63 V, 100 C with 30 ps of uncertainty and 5% OCV
 derates. The SRAM macros have only a typical view, so their timing carries a
@@ -88,6 +91,7 @@ stitched yet) does not fail CI, and is listed.
 | `make synth LEVEL=prop_tile` | `build/prop_tile/1_synth.v` |
 | `make place LEVEL=prop_tile` | floorplan, power grid, placement, `build/prop_tile/4_place.odb` |
 | `make abstract` | the tile's LEF and per-corner Liberty from the placed tile |
+| `make finish LEVEL=prop_tile` | scan, clock tree, routing, `6_final.odb` and `6_final.gds` |
 | `make place LEVEL=prop_cluster` | the top, with the four tiles as macros |
 | `make floorplan-mechanisms` | the tile floorplan at `PROP_MECHANISMS` 1, 2 and 3 |
 | `make image LEVEL=...` | a picture of the placed level |
