@@ -96,5 +96,6 @@ echo
 echo "passed: ${passed[*]:-none}"
 echo "open: ${open[*]:-none}"
 echo "failed: ${failed[*]:-none}"
-echo "${#passed[@]} passed, ${#failed[@]} failed, ${#open[@]} open"
+echo "${#open[@]} open, listed above"
+echo "${#passed[@]} passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

@@ -81,7 +81,7 @@ synthesizes and places the tile, synthesizes the top, runs `signoff --early`
 on both levels, builds the tile floorplan at one, two and three mechanisms,
 floorplans the top, and holds the floorplans to the floorplan and scan
 targets. It takes about 11 minutes on 15 cores and ends with a line such as
-`11 passed, 0 failed, 4 open`. A step that is open (the scan chains are not
+`11 passed, 0 failed`, after a line with the number of open steps. A step that is open (the scan chains are not
 stitched yet) does not fail CI, and is listed.
 
 ## Build
