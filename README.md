@@ -80,7 +80,7 @@ with coverage and mutants through `signoff`, runs the model's own test,
 synthesizes and places the tile, synthesizes the top, runs `signoff --early`
 on both levels, builds the tile floorplan at one, two and three mechanisms,
 floorplans the top, and holds the floorplans to the floorplan and scan
-targets. It takes about 11 minutes on 15 cores and ends with a line such as
+targets. It takes about 13 minutes on 15 cores and ends with a line such as
 `11 passed, 0 failed`, after a line with the number of open steps. A step that is open (the scan chains are not
 stitched yet) does not fail CI, and is listed.
 
