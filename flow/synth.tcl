@@ -44,6 +44,12 @@ foreach module $synth_blackboxes {
   blackbox $module
 }
 
+# Map register arrays to flops
+# This runs ahead of synth, whose memory passes join the words of an array into one wide word and drop
+# constant bits. The flops then took the names of other RTL bits, and the rtl check paired them wrongly.
+memory_collect
+memory_map
+
 # Run generic synthesis without ABC
 # The stock adder map and ABC at this point left multipliers short of the clock, so adders stay
 # as gates until ABC maps everything against the Liberty.
