@@ -175,11 +175,13 @@ the block is 3.2 times as wide as it is tall::
 This gives a tile core of about 77.5 x 112.4 um (estimate). The east edge then
 holds three center-delay macros (100.8 um) with room to spare.
 
-The first synthesis gave 23,213 cells and 3,282.6 um² of cells (run R1), and the
-floorplan now sizes the core from that area. Because the three stacked
-center-delay macros set the height, the tile came out at 71.28 x 109.35 um with
-a core of 7,486.5 um² at 54.0% utilization of the area left free by the macros.
-At 1 and 3 mechanisms it is 59.67 x 94.77 um and 80.51 x 120.69 um (run R2).
+The floorplan sizes the core from the synthesized cell area. The first
+floorplans (runs R1 to R9) took 54% of the area left free by the macros, which
+is 62.6% with the macros counted, and gave a core of 71.28 x 109.35 um. The
+floorplan now counts both, as above: with 3,253.1 um² of cells from the current
+synthesis (run R10) it asks for 8,625.2 um², and the core is 77.004 x 112.050
+um (8,628.3 um² on the row and site grid) in a die of 77.004 x 116.370 um. The figures for 1 and 3 mechanisms in run R2 used the old
+rule.
 
 ==========  ===================================  ===================================
 MECHANISMS  West edge, pins facing east          East edge, pins facing west

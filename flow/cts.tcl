@@ -13,12 +13,23 @@ set clock_net [[$block findBTerm clk] getNet]
 # so they join the register tree after it is built.
 set sram_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && [$master getName] ni $::env(BLOCK_NAMES)} {
     lappend sram_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     $iterm disconnect
   }
 }
 utl::info FLW 90 "Took [llength $sram_pins] SRAM clock pins off [$clock_net getName]"
+
+# Size up the clock gates
+# Each gate drives the top of its own subtree, and the smallest gate gave up to 64 ps of slew there
+# at the slow corner.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
 
 # Build the tree with M5 wire values
 # The kit's clock wire estimate is that of the lower layers, about three times M5.
@@ -26,9 +37,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+  -repair_clock_nets
 
-# Hang each SRAM clock pin on the nearest leaf of the ungated register tree
+# Find the leaf buffers of the ungated register tree
 proc on_root_tree {net root} {
   while {$net ne $root} {
     set driver ""
@@ -44,7 +56,7 @@ proc on_root_tree {net root} {
   }
   return 1
 }
-set leaf_nets {}
+set leaf_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![on_root_tree $net $clock_net]} {
     continue
@@ -59,27 +71,94 @@ foreach net [$block getNets] {
     }
   }
   if {$sinks > 0 && $driver ne ""} {
-    lappend leaf_nets [list $net {*}[$driver getLocation]]
+    lappend leaf_buffers $driver
   }
 }
+
+# Give each SRAM a clock buffer beside the leaf buffer's driver and one at each clock pin
+# The pair hangs on the net above that driver, so the SRAM is clocked at leaf level. Hanging the
+# pins on a leaf net stretched it by up to 21 um and broke the clock slew limit at its flops, and a
+# single buffer beside the leaf gave 86 ps of slew at the slow corner over the wire to the SRAM.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set dbu [$block getDbUnitsPerMicron]
+set sram_pins_by_inst [dict create]
 foreach pin $sram_pins {
-  lassign $pin inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
+  dict lappend sram_pins_by_inst [lindex $pin 0] [lindex $pin 1]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set count 0
+dict for {inst_name pin_names} $sram_pins_by_inst {
+  set inst [$block findInst $inst_name]
+  set x_sum 0
+  set y_sum 0
+  foreach pin_name $pin_names {
+    lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x [expr {$x_sum / [llength $pin_names]}]
+  set y [expr {$y_sum / [llength $pin_names]}]
   set best ""
   set best_distance inf
-  foreach leaf $leaf_nets {
-    lassign $leaf net leaf_x leaf_y
+  foreach leaf $leaf_buffers {
+    lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 91 [format "%s/%s on %s, %.1f um from its buffer" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # Step back from the leaf buffer to the driver of its net and the net above that
+  set parent [net_driver [[$best findITerm A] getNet]]
+  if {$parent eq "" || [[$parent getMaster] getName] ni $clock_buffers} {
+    utl::error FLW 96 "The leaf buffer [$best getName] has no tree buffer above it"
+  }
+  set source_net [[$parent findITerm A] getNet]
+
+  # Add a buffer beside the tree buffer, and one 2 um out from each SRAM clock pin
+  # A 25 fF clock pin takes a buffer of its own to stay under the slew limit.
+  set first [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_${count}]
+  set middle_net [odb::dbNet_create $block clknet_sram_${count}]
+  $middle_net setSigType CLOCK
+  [$first findITerm A] connect $source_net
+  [$first findITerm Y] connect $middle_net
+  $first setLocation {*}[$parent getLocation]
+  $first setPlacementStatus PLACED
+  set box [$inst getBBox]
+  set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -2.0 : 2.0}]
+  foreach pin_name $pin_names {
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set second [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_${count}_$pin_name]
+    set pin_net [odb::dbNet_create $block clknet_sram_${count}_$pin_name]
+    $pin_net setSigType CLOCK
+    [$second findITerm A] connect $middle_net
+    [$second findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    $second setLocation [expr {$pin_x + round($outward * $dbu)}] $pin_y
+    $second setPlacementStatus PLACED
+  }
+  utl::info FLW 91 [format "%s clocked from %s over clkbuf_sram_%d, leaf buffer %.1f um away" $inst_name \
+    [$source_net getName] $count [expr {$best_distance / double($dbu)}]]
+  incr count
 }
+global_connect
+
+# Buffer the clock port at its pin
+# Sign-off drives every port with a small buffer, which gave 96 ps of slew at the root buffer's
+# input over the wire from the pin.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+insert_buffer -net [get_nets clk] -buffer_cell $clock_port_buffer -buffer_name clkbuf_port -net_name clk_port \
+  -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMax] / double($dbu) + 1.0}]]
 
 # Legalize the clock buffers
 detailed_placement
@@ -95,6 +174,35 @@ report_clock_skew -hold -digits 1 >> $report_dir/5_1_cts.skew.rpt
 report_clock_min_period >> $report_dir/5_1_cts.skew.rpt
 puts [exec cat $report_dir/5_1_cts.skew.rpt]
 
+# Size up the tree buffers of nets whose slew comes near the limit
+# The tree builder leaves a few nets of nine or ten leaf buffers over 60 ps at the slow corner.
+set strong_master [[ord::get_db] findMaster $clock_strong_buffer]
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [sta::find_pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  if {$driver ne "" && $worst > $clock_slew_target_ps && [[$driver getMaster] getName] in $clock_buffers} {
+    $driver swapMaster $strong_master
+    incr resized
+  }
+}
+utl::info FLW 98 "Sized up $resized clock buffers to $clock_strong_buffer"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup at the slow corner and hold at the fast one
 # The delay cells are freed for hold only. The tile keeps its own 30 ps at the ports by the
 # constraints, and the hold margin here covers the few ps that flat timing at the top reads worse.
@@ -109,17 +217,26 @@ estimate_parasitics -placement
 # A chain head whose clock comes late at the fast corner and early at the slow one has a narrow
 # window at its scan_in port, and repair_timing gives up on it (RSZ-0064). One small delay cell
 # in front of the pin per round closes it with setup to spare.
+# Both corners count, because the port budgets follow the mean arrival and a late flop at the slow
+# corner has the narrower window.
 for {set round 1} {$round <= 3} {incr round} {
-  set misses [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
-  if {[llength $misses] == 0} {
+  set misses [dict create]
+  foreach scene {fast slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+      set name [get_full_name [$path pin]]
+      if {![dict exists $misses $name]} {
+        dict set misses $name [list $scene [sta::time_sta_ui [$path slack]]]
+      }
+    }
+  }
+  if {[dict size $misses] == 0} {
     break
   }
-  foreach path $misses {
-    set pin [$path pin]
-    set name [get_full_name $pin]
-    utl::info FLW 95 [format "Round %d, delay cell before %s (hold slack %.1f ps)" $round $name \
-      [sta::time_sta_ui [$path slack]]]
-    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -buffer_name hold_mend_${round}_[incr mended]
+  dict for {name miss} $misses {
+    utl::info FLW 95 [format "Round %d, delay cell before %s (hold slack %.1f ps at %s)" $round $name \
+      [lindex $miss 1] [lindex $miss 0]]
+    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [sta::find_pin $name] \
+      -buffer_name hold_mend_${round}_[incr mended] -net_name hold_mend_net_${round}_$mended
   }
   detailed_placement
   estimate_parasitics -placement
@@ -137,6 +254,33 @@ set fast [sta::find_scene fast]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
 utl::info FLW 92 [format "hold WNS at the fast corner %.1f ps" $hold_wns]
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/5_1_cts.hold.rpt
+
+# Report the worst slew on the clock nets over both corners
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $max_clock_slew_ps} {
+      incr over
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $name
+    }
+  }
+}
+utl::info FLW 97 [format "clock net slew: worst %.1f ps at %s, %d pins over %d ps" \
+  $worst_slew $worst_pin $over $max_clock_slew_ps]
 
 # Count the hold cells
 set hold_count 0

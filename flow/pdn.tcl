@@ -33,12 +33,15 @@ if {$supply_pin_layer ne ""} {
 define_pdn_grid -name core -voltage_domains CORE {*}$pin_args
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
-foreach {layer strap} $straps {
-  set strap_args {}
-  dict for {key value} $strap {
-    lappend strap_args -$key $value
+proc dict_args {values} {
+  set args {}
+  dict for {key value} $values {
+    lappend args -$key $value
   }
-  add_pdn_stripe -grid core -layer $layer {*}$strap_args
+  return $args
+}
+foreach {layer strap} $straps {
+  add_pdn_stripe -grid core -layer $layer {*}[dict_args $strap]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -62,7 +65,9 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $sram_masters] > 0} {
   define_pdn_grid -name srams -macro -cells [dict keys $sram_masters] -halo {2 2 2 2} -voltage_domains CORE
+  add_pdn_stripe -grid srams -layer M5 {*}[dict_args $sram_m5_strap]
   add_pdn_connect -grid srams -layers {M4 M5}
+  add_pdn_connect -grid srams -layers {M5 M6}
 }
 
 # Land the M7 straps on the M6 supply pins of each hardened tile

@@ -131,11 +131,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Check utilization of the core left free by macros, as synthesized and as placed
+# Check utilization of the core by cells and macros, as synthesized and as placed
 # The synthesized netlist sized the core. Repair and the clock tree add up to 10 points after it.
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-set free_area [expr {$core_area - $macro_area}]
-set placed [expr {100.0 * $cell_area / $free_area}]
+set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {[llength $utilization_range] == 2} {
   lassign $utilization_range low high
   if {![file exists $synth_file]} {
@@ -152,15 +151,17 @@ if {[llength $utilization_range] == 2} {
       }
     }
     close $channel
-    set percent [expr {100.0 * $synth_area / $free_area}]
+    set percent [expr {100.0 * ($synth_area + $macro_area) / $core_area}]
     result [expr {$percent >= $low && $percent <= $high ? "PASS" : "FAIL"}] utilization/synthesized \
-      [format "%.1f um2 of cells in %.1f um2 of free core, %.1f%% (target %g to %g%%)" $synth_area $free_area $percent $low $high]
+      [format "%.1f um2 of cells and %.1f um2 of macros in %.1f um2 of core, %.1f%% (target %g to %g%%)" \
+        $synth_area $macro_area $core_area $percent $low $high]
   }
   set ceiling [expr {$high + 10}]
   result [expr {$placed <= $ceiling ? "PASS" : "FAIL"}] utilization/placed \
-    [format "%.1f um2 of cells placed, %.1f%% (at most %g%%)" $cell_area $placed $ceiling]
+    [format "%.1f um2 of cells placed with the macros, %.1f%% (at most %g%%)" $cell_area $placed $ceiling]
 } else {
-  puts [format "info utilization: %.1f um2 of cells in %.1f um2 of free core, %.1f%%" $cell_area $free_area $placed]
+  puts [format "info utilization: %.1f um2 of cells and %.1f um2 of macros in %.1f um2 of core, %.1f%%" \
+    $cell_area $macro_area $core_area $placed]
 }
 
 # Find the edge of a box that lies on a boundary box, or none

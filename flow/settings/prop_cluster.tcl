@@ -35,6 +35,9 @@ set straps [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_stra
 set strap_connections {M5 M6 M6 M7 M7 M8 M8 M9}
 set cut_pitch {M6 0.078 M8 0.114}
 
+# Dense M5 over the SRAMs, as in the tile
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -42,6 +45,37 @@ set place_density 0.62
 set max_transition_ps 80
 set setup_margin_ps 30
 set slvt_cap_percent 35
+
+# Scan
+# Chains 0 to 3 run through the tiles and chain 4 takes the cfg_clk flops.
+set scan_chains 5
+set scan_column_um 4.32
+
+# Clock tree
+# The tiles stay on the tree as macro sinks, whose Liberty gives their own insertion delay, so the
+# tree builder starts them early. The SRAMs of the injection unit get buffers of their own after it.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_cluster_size 10
+set clock_cluster_diameter 12
+set clock_buffer_distance 20
+set clock_strong_buffer BUFx16f_ASAP7_75t_R
+set clock_slew_target_ps 50
+set max_clock_slew_ps 60
+set sram_clock_buffer BUFx12_ASAP7_75t_R
+set clock_port_buffer BUFx8_ASAP7_75t_R
+set clock_gate_cell ICGx4_ASAP7_75t_R
+set hold_margin_ps 8
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Post-route ECO
+set eco_hold_margin_ps 2
+set eco_setup_room_ps 60
 
 # Layout picture
 set image_resolution 0.2
