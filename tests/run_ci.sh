@@ -69,7 +69,7 @@ step model python3 model/test_prop_model.py
 # Place the tile and synthesize the top
 step tile_place make ci-place BUILD_ROOT=$build
 step cluster_synth make synth LEVEL=prop_cluster BUILD_ROOT=$build
-step cluster_floorplan make floorplan LEVEL=prop_cluster BUILD_ROOT=$build
+step cluster_floorplan make floorplan LEVEL=prop_cluster BUILD_ROOT=$build ABSTRACT_SOURCE=4_place
 
 # Hold each level's constraints to its limits
 step tile_early signoff run signoff/prop_tile.toml -j $NUM_THREADS --early $build/prop_tile/4_1_global_place.odb --out $out/tile_early
@@ -81,6 +81,8 @@ step tile_floorplan env LEVEL=prop_tile ODB=$build/prop_tile/4_1_global_place.od
 step cluster_floorplan_check env LEVEL=prop_cluster ODB=$build/prop_cluster/2_floorplan.odb \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step floorplan_rejects bash tests/run_checks.sh
+step target_checks env TILE_PLACED=$build/prop_tile/4_place.odb TILE_FINAL=$build/prop_tile/4_place.odb \
+  TOP_PLACED=$build/prop_cluster/2_floorplan.odb bash tests/run_target_checks.sh
 
 # Collect the benches and the floorplans
 collect tile_mechanisms
