@@ -41,7 +41,7 @@ define stage
 	echo "[$(LEVEL)] $(1) done in $$seconds s"
 endef
 
-.PHONY: all synth floorplan pdn global_place place scan cts route finish abstract image readme-image ci-place floorplan-mechanisms test clean FORCE
+.PHONY: all synth floorplan pdn global_place place scan cts route eco finish abstract image readme-image ci-place floorplan-mechanisms signoff test clean FORCE
 
 all: place
 
@@ -53,6 +53,7 @@ place: $(BUILD_DIR)/4_place.odb
 scan: $(BUILD_DIR)/4_2_scan.odb
 cts: $(BUILD_DIR)/5_1_cts.odb
 route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 # Synthesis
@@ -93,10 +94,10 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place
 
 # Scan stitching
 $(STAMPS)/scan: $(BUILD_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ flow/scan.tcl $(SESSION) $(BUILD_DIR)/4_place.odb
+	@$(STAMP) $@ $(SCAN_SCRIPT) $(SESSION) $(BUILD_DIR)/4_place.odb
 
 $(BUILD_DIR)/4_2_scan.odb: $(STAMPS)/scan
-	$(call stage,4_2_scan,openroad -no_init -no_splash -exit flow/scan.tcl)
+	$(call stage,4_2_scan,openroad -no_init -no_splash -exit $(SCAN_SCRIPT))
 
 # Clock tree and timing repair
 $(STAMPS)/cts: $(BUILD_DIR)/4_2_scan.odb FORCE
@@ -112,9 +113,17 @@ $(STAMPS)/route: $(BUILD_DIR)/5_1_cts.odb FORCE
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route
 	$(call stage,5_2_route,openroad -no_init -no_splash -exit flow/route.tcl)
 
+# Post-route hold ECO
+$(STAMPS)/eco: $(BUILD_DIR)/5_2_route.odb FORCE
+	@$(STAMP) $@ flow/eco_find.tcl flow/eco.tcl $(SESSION) $(BUILD_DIR)/5_2_route.odb
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco
+	$(call stage,5_3_eco_find,openroad -no_init -no_splash -exit flow/eco_find.tcl)
+	$(call stage,5_3_eco,openroad -no_init -no_splash -exit flow/eco.tcl)
+
 # Final database, netlist, reports and GDS
-$(STAMPS)/finish: $(BUILD_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl flow/gds.sh $(SESSION) $(BUILD_DIR)/5_2_route.odb
+$(STAMPS)/finish: $(BUILD_DIR)/5_3_eco.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/gds.sh $(SESSION) $(BUILD_DIR)/5_3_eco.odb
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call stage,6_final,openroad -no_init -no_splash -exit flow/finish.tcl)
@@ -122,9 +131,15 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(call stage,6_gds,sh flow/gds.sh)
 
-# Abstract of the placed tile, one session for each corner
-$(STAMPS)/abstract: $(BUILD_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ flow/abstract.tcl $(SESSION) $(BUILD_DIR)/4_place.odb
+# Abstract of the tile, one session for each corner
+# It comes from the routed tile. CI takes it from the placed tile (ABSTRACT_SOURCE=4_place), which
+# serves the top's floorplan but not its timing.
+ABSTRACT_SOURCE ?= 6_final
+export ABSTRACT_SOURCE
+ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(BUILD_DIR)/6_final.spef)
+
+$(STAMPS)/abstract: $(ABSTRACT_INPUTS) FORCE
+	@$(STAMP) $@ flow/abstract.tcl $(SESSION) $(ABSTRACT_INPUTS) -- $(ABSTRACT_SOURCE)
 
 $(BUILD_DIR)/$(LEVEL).lef: $(STAMPS)/abstract
 	$(call stage,5_abstract_slow,env CORNERS=slow openroad -no_init -no_splash -exit flow/abstract.tcl)
@@ -134,9 +149,12 @@ $(BUILD_DIR)/$(LEVEL).lef: $(STAMPS)/abstract
 abstract: $(BUILD_DIR)/$(LEVEL).lef
 
 # The top reads the tile as a hardened macro
+# Views from elsewhere (BLOCK_VIEW_DIR on the command line) are read as they are.
 ifneq ($(BLOCK_NAMES),)
+ifneq ($(origin BLOCK_VIEW_DIR),command line)
 $(BLOCK_VIEWS) &: FORCE
 	@$(MAKE) --no-print-directory LEVEL=prop_tile abstract
+endif
 endif
 
 # Layout picture of the placed level
@@ -160,6 +178,10 @@ floorplan-mechanisms:
 	  $(MAKE) --no-print-directory LEVEL=prop_tile PROP_MECHANISMS=$$mechanisms \
 	    BUILD_ROOT=$(BUILD_ROOT)/prop_tile/mechanisms_$$mechanisms floorplan || exit 1; \
 	done
+
+# Both levels to GDS, the sign-off command and the project's own checks (hours)
+signoff:
+	bash scripts/signoff.sh
 
 # Project checks, as CI runs them
 test:

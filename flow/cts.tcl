@@ -35,7 +35,14 @@ foreach inst [$block getInsts] {
 # The kit's clock wire estimate is that of the lower layers, about three times M5.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+
+# Lay the level's own trunk, if it has one, and build trees only below its taps
+set tree_args {}
+if {[file exists $flow_dir/cts_$top_module.tcl]} {
+  source $flow_dir/cts_$top_module.tcl
+  set tree_args [list -clk_nets $clock_tap_nets]
+}
+clock_tree_synthesis {*}$tree_args -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
   -repair_clock_nets
@@ -118,7 +125,7 @@ dict for {inst_name pin_names} $sram_pins_by_inst {
 
   # Step back from the leaf buffer to the driver of its net and the net above that
   set parent [net_driver [[$best findITerm A] getNet]]
-  if {$parent eq "" || [[$parent getMaster] getName] ni $clock_buffers} {
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
     utl::error FLW 96 "The leaf buffer [$best getName] has no tree buffer above it"
   }
   set source_net [[$parent findITerm A] getNet]
@@ -174,6 +181,15 @@ report_clock_skew -hold -digits 1 >> $report_dir/5_1_cts.skew.rpt
 report_clock_min_period >> $report_dir/5_1_cts.skew.rpt
 puts [exec cat $report_dir/5_1_cts.skew.rpt]
 
+# Balance the level's own trunk
+if {[info procs balance_trunk] ne ""} {
+  foreach pass {1 2} {
+    balance_trunk $pass
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # Size up the tree buffers of nets whose slew comes near the limit
 # The tree builder leaves a few nets of nine or ten leaf buffers over 60 ps at the slow corner.
 set strong_master [[ord::get_db] findMaster $clock_strong_buffer]
@@ -200,6 +216,13 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 98 "Sized up $resized clock buffers to $clock_strong_buffer"
+detailed_placement
+estimate_parasitics -placement
+
+# Repair slew and load on the data nets
+# The larger clock gates load their enable nets, which reached 149 ps at the slow corner.
+set_max_transition $max_transition_ps [current_design]
+repair_design
 detailed_placement
 estimate_parasitics -placement
 

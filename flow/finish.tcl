@@ -1,7 +1,7 @@
 # Final database and reports
 
 source [file dirname [info script]]/open.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

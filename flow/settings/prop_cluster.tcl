@@ -52,8 +52,9 @@ set scan_chains 5
 set scan_column_um 4.32
 
 # Clock tree
-# The tiles stay on the tree as macro sinks, whose Liberty gives their own insertion delay, so the
-# tree builder starts them early. The SRAMs of the injection unit get buffers of their own after it.
+# A trunk of the flow's own feeds the tiles and each group of the top's registers, with the number
+# of buffers in each chain set to clock the top's registers with the tiles' (flow/cts_prop_cluster.tcl).
+# The SRAMs of the injection unit get buffers of their own after the tree.
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -63,6 +64,10 @@ set clock_buffer_distance 20
 set clock_strong_buffer BUFx16f_ASAP7_75t_R
 set clock_slew_target_ps 50
 set max_clock_slew_ps 60
+set clock_trunk_buffer BUFx16f_ASAP7_75t_R
+set clock_trunk_max_step_um 40
+set clock_trunk_stages {tile 4 west 6 east 8 channel 9}
+set clock_trunk_stage_ps {35 22}
 set sram_clock_buffer BUFx12_ASAP7_75t_R
 set clock_port_buffer BUFx8_ASAP7_75t_R
 set clock_gate_cell ICGx4_ASAP7_75t_R

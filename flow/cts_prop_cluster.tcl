@@ -1,0 +1,177 @@
+# Clock trunk of the cluster
+
+# The tiles cover most of the core, so the tree builder's branch points fell on them and were
+# legalized into the south channel, which left the top's registers 360 to 627 ps after the root
+# at the slow corner, with clock nets up to 335 ps of slew. The flow lays its own trunk instead:
+# a root at the clock pin, and a chain of buffers along the south channel to each group of
+# sinks. The tree builder then builds only below each group's buffer. The length of each chain
+# sets when its group is clocked: the tiles early, because their own trees add about 290 ps.
+
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the tiles from west to east, and the middle of the south channel
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(BLOCK_NAMES)} {
+    lappend tiles [list $inst [[$inst getBBox] xMin]]
+  }
+}
+set tiles [lmap entry [lsort -integer -index 1 $tiles] {lindex $entry 0}]
+set west_edge [[[lindex $tiles 0] getBBox] xMin]
+set east_edge [[[lindex $tiles end] getBBox] xMax]
+set channel_y [expr {([[$block getCoreArea] yMin] + [[[lindex $tiles 0] getBBox] yMin]) / 2}]
+
+# Sort the register sinks of clk into the west region, the east strip and the channels by tile
+set groups [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x < $west_edge} {
+    set group west
+  } elseif {$x > $east_edge} {
+    set group east
+  } else {
+    set nearest 0
+    set best inf
+    for {set k 0} {$k < [llength $tiles]} {incr k} {
+      set box [[lindex $tiles $k] getBBox]
+      set distance [expr {abs(($x - ([$box xMin] + [$box xMax]) / 2))}]
+      if {$distance < $best} {
+        set nearest $k
+        set best $distance
+      }
+    }
+    set group channel_$nearest
+  }
+  dict lappend groups $group $iterm
+}
+
+# Lay a chain of buffers from a start net along the channel and then up to a point
+proc lay_chain {name from_net from_x to_x to_y stages} {
+  global block trunk_master channel_y dbu clock_trunk_max_step_um
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $channel_y)}]
+  set stages [expr {max($stages, int(ceil($length / ($clock_trunk_max_step_um * $dbu))))}]
+  set net $from_net
+  for {set i 1} {$i <= $stages} {incr i} {
+    set along [expr {$length * $i / double($stages)}]
+    set run [expr {abs($to_x - $from_x)}]
+    if {$along <= $run} {
+      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}]
+      set y $channel_y
+    } else {
+      set x $to_x
+      set y [expr {$channel_y + ($to_y > $channel_y ? 1 : -1) * ($along - $run)}]
+    }
+    set buffer [odb::dbInst_create $block $trunk_master clkbuf_trunk_${name}_$i]
+    set next [odb::dbNet_create $block clknet_trunk_${name}_$i]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set net $next
+  }
+  return [list $net $stages]
+}
+
+# Put the root buffer at the clock pin
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root [odb::dbInst_create $block $trunk_master clkbuf_trunk_root]
+set root_net [odb::dbNet_create $block clknet_trunk_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+$root setLocation $root_x $channel_y
+$root setPlacementStatus PLACED
+
+# Give each group of sinks its chain, ending at the group's centre
+set clock_tap_nets {}
+set trunk_chains [dict create]
+dict for {group iterms} $groups {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x [expr {$x_sum / [llength $iterms]}]
+  set y [expr {$y_sum / [llength $iterms]}]
+  set kind [lindex [split $group _] 0]
+  lassign [lay_chain $group $root_net $root_x $x $y [dict get $clock_trunk_stages $kind]] net stages
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend clock_tap_nets [$net getName]
+  dict set trunk_chains $group [list group $iterms]
+  utl::info FLW 120 [format "%s: %d sinks behind %d trunk buffers, centre %.1f, %.1f um" $group [llength $iterms] \
+    $stages [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Give each tile clock pin its chain, ending under the pin
+foreach tile $tiles {
+  set iterm [$tile findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  set name [regsub -all {[^A-Za-z0-9]+} [$tile getName] _]
+  lassign [lay_chain $name $root_net $root_x $x $channel_y [dict get $clock_trunk_stages tile]] net stages
+  $iterm disconnect
+  $iterm connect $net
+  dict set trunk_chains $name [list tile [$tile getName]]
+  utl::info FLW 121 [format "%s/clk behind %d trunk buffers" [$tile getName] $stages]
+}
+
+# Pad the early chains once the clocks are propagated
+# Each tile's registers count at its pin arrival plus the mean of the insertion delays that its
+# slow view gives. Every chain gets buffers at its start, beside the root, for the time by which
+# its registers lead the latest group. A buffer there takes 22 to 35 ps at the slow corner, so the
+# first pass counts the longest and the second makes up the rest.
+proc balance_trunk {pass} {
+  global trunk_chains clock_trunk_buffer clock_trunk_stage_ps root_x channel_y dbu
+  set channel [open $::env(BLOCK_VIEW_DIR)/prop_tile_slow.lib]
+  set view [read $channel]
+  close $channel
+  set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view]
+  if {[llength $paths] != 4} {
+    utl::error FLW 122 "The tile's slow view gives no clock tree path delays"
+  }
+  set tile_insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set arrivals [dict create]
+  dict for {name chain} $trunk_chains {
+    lassign $chain kind members
+    if {$kind eq "tile"} {
+      set pin [get_pins [string map {\\ ""} $members]/clk]
+      dict set arrivals $name [expr {[get_property $pin arrival_max_rise] + $tile_insertion}]
+    } else {
+      set sum 0.0
+      foreach iterm $members {
+        set pin [sta::find_pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        set sum [expr {$sum + [sta::time_sta_ui [dict get $latencies $pin slow]]}]
+      }
+      dict set arrivals $name [expr {$sum / [llength $members]}]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  dict for {name arrival} $arrivals {
+    set pads [expr {int(round(($latest - $arrival) / [lindex $clock_trunk_stage_ps [expr {$pass - 1}]]))}]
+    for {set j 1} {$j <= $pads} {incr j} {
+      insert_buffer -load_pins [get_pins clkbuf_trunk_${name}_1/A] -buffer_cell $clock_trunk_buffer \
+        -buffer_name clkbuf_trunk_${name}_pad${pass}_$j -net_name clknet_trunk_${name}_pad${pass}_$j \
+        -location [list [expr {$root_x / double($dbu)}] [expr {$channel_y / double($dbu)}]]
+    }
+    utl::info FLW 123 [format "%s: registers at %.1f ps, %.1f ps before the latest, %d buffers added" $name \
+      $arrival [expr {$latest - $arrival}] $pads]
+  }
+}
+
+# Let the tree builder take cfg_clk whole
+lappend clock_tap_nets [[[$block findBTerm cfg_clk] getNet] getName]

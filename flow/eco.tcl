@@ -1,0 +1,91 @@
+# Post-route hold ECO
+
+source [file dirname [info script]]/open.tcl
+read_db $build_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+source $build_dir/objects/5_3_eco_targets.tcl
+
+# Keep the routed database when nothing needs mending
+if {[dict size $eco_targets] == 0} {
+  utl::info FLW 112 "No hold endpoint to mend"
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
+
+# Hold the existing cells in place
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Put a delay cell in front of each pin
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+set touched {}
+set count 0
+dict for {pin values} $eco_targets {
+  set sta_pin [sta::find_pin $pin]
+  lappend touched [[sta::sta_to_db_net [get_nets -of_objects $sta_pin]] getName]
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $sta_pin \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  lappend touched eco_hold_net_$count
+  incr count
+}
+set_placement_padding -instances [get_cells eco_hold_*] -left 1 -right 1
+detailed_placement
+set_placement_padding -instances [get_cells eco_hold_*] -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net whose pins changed, and route them again
+foreach net_name $touched {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Route the changed nets, dropping the wires of any net whose pin lost its access
+# The detailed router can stop with DRT-1231 on a net beside a new cell that was never touched.
+# That net's wires then go, and the router runs again.
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} result]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $messages -> pin_name] || $attempt == 5} {
+    utl::error FLW 113 "Routing the ECO failed: $result"
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  utl::warn FLW 114 "Attempt $attempt: [$net getName] has no access at $pin_name, routing it again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Fill the rows again
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavour {R L SL} {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_eco.rpt
+utl::info FLW 111 "Inserted $count delay cells"
+
+write_db $build_dir/5_3_eco.odb
