@@ -24,6 +24,7 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 BLOCK_VIEWS := $(foreach block,$(BLOCK_NAMES),$(BLOCK_VIEW_DIR)/$(block).lef \
   $(BLOCK_VIEW_DIR)/$(block)_slow.lib $(BLOCK_VIEW_DIR)/$(block)_fast.lib)
+BLOCK_GDS := $(if $(BLOCK_NAMES),$(BLOCK_VIEW_DIR)/6_final.gds)
 
 # Run one stage with its log and run time: $(call stage,NAME,COMMAND)
 define stage
@@ -122,8 +123,8 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,5_3_eco,openroad -no_init -no_splash -exit flow/eco.tcl)
 
 # Final database, netlist, reports and GDS
-$(STAMPS)/finish: $(BUILD_DIR)/5_3_eco.odb FORCE
-	@$(STAMP) $@ flow/finish.tcl flow/gds.sh $(SESSION) $(BUILD_DIR)/5_3_eco.odb
+$(STAMPS)/finish: $(BUILD_DIR)/5_3_eco.odb $(BLOCK_GDS) FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/gds.sh $(SESSION) $(BUILD_DIR)/5_3_eco.odb $(BLOCK_GDS)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish
 	$(call stage,6_final,openroad -no_init -no_splash -exit flow/finish.tcl)
@@ -154,6 +155,9 @@ ifneq ($(BLOCK_NAMES),)
 ifneq ($(origin BLOCK_VIEW_DIR),command line)
 $(BLOCK_VIEWS) &: FORCE
 	@$(MAKE) --no-print-directory LEVEL=prop_tile abstract
+
+$(BLOCK_GDS): FORCE
+	@$(MAKE) --no-print-directory LEVEL=prop_tile finish
 endif
 endif
 

@@ -52,7 +52,9 @@ Pins                                                     Side
 ``out_valid``, ``out_data``                              east
 ``reg_*``, ``cfg_clk``, ``cfg_rst_n``                    north
 ``clk``, ``rst_n``                                       south, middle
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    south
+``scan_en``, ``test_mode``                               south, middle
+``scan_in``                                              south, under the west region
+``scan_out``                                             south, under the east strip
 =======================================================  ==============
 
 Signals inside the block use M1 to M7, and M8 and M9 carry only power. Keep chip

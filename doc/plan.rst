@@ -180,8 +180,8 @@ floorplans (runs R1 to R9) took 54% of the area left free by the macros, which
 is 62.6% with the macros counted, and gave a core of 71.28 x 109.35 um. The
 floorplan now counts both, as above: with 3,253.1 um² of cells from the current
 synthesis (run R10) it asks for 8,625.2 um², and the core is 77.004 x 112.050
-um (8,628.3 um² on the row and site grid) in a die of 77.004 x 116.370 um. The figures for 1 and 3 mechanisms in run R2 used the old
-rule.
+um (8,628.3 um² on the row and site grid) in a die of 77.004 x 116.370 um. The
+figures for 1 and 3 mechanisms in run R2 used the old rule.
 
 ==========  ===================================  ===================================
 MECHANISMS  West edge, pins facing east          East edge, pins facing west
@@ -246,11 +246,13 @@ north margin   2 um         register port pins
 This gives a core of 40 + 4 x 77.5 + 3 x 10 + 18 = 398 um by 2 + 112.4 + 10 =
 124 um, which is 3.2:1 (estimate).
 
-With the measured tile of 71.28 x 109.35 um the same regions give only 2.98:1,
-so the floorplan widens the west region until the block reaches 3.2:1. The
-block is 403.8 x 125.8 um (3.21:1) with a west region of 69.6 um and channels
-of 10.4 um (run R6). The extra width goes to the top's own logic, which came out
-at about 19,000 cells instead of 15,000.
+With the measured tile of 77.004 x 116.370 um (run R14) the same regions give
+less than 3.2:1, so the floorplan widens the west region until the block
+reaches it. The block is 425.952 x 132.840 um (3.21:1), with a west region of
+69.120 um and a tile pitch of 87.264 um, which leaves channels of 10.26 um
+(run R15). The extra width goes to the top's own logic, which came out at about
+19,000 cells instead of 15,000. The first placed top (run R6) used the tile of
+runs R1 to R9 and was 403.8 x 125.8 um.
 
 The channels between tiles get no placement rows. A row there would be 6 um long
 after the halos of its two tiles and would get no well tap, so no cell may stand
@@ -289,9 +291,18 @@ value. The clock pins of the macros, in the tiles and at the top, hang on the
 register tree and are balanced with the registers around them, to avoid a
 separate macro tree whose arrival differs from that of the registers.
 
+The trunk is laid by the flow itself (``flow/cts_prop_cluster.tcl``), because the
+tiles cover most of the core and the tree builder's branch points fell on them
+(run R12). A root buffer at the pin drives one chain of buffers along the south
+channel to each tile pin and to each group of the top's registers: the west
+region, the east strip, the channel registers beside each tile, and in each of
+these the registers on port paths apart. The tree builder builds only below the
+end of each chain, and the flow then pads each chain at its start until its
+registers line up with the latest group.
+
 Every clock gate is the kit's ICG behind the ``clock_gate`` wrapper, with its test
-enable on ``scan_en``. The tree is built to the 60 ps clock slew limit at the slow
-corner.
+enable on ``scan_en``, sized to ``ICGx4`` by the flow. The tree is built to the 60
+ps clock slew limit at the slow corner, on every pin of the clock network.
 
 Resets
 ~~~~~~
@@ -326,13 +337,15 @@ Mode         ``scan_en``  ``test_mode``  Clocks
 Full scan uses the ASAP7 SDFH cells, which have only a QN output, so the data
 inverts at every flop of a chain. Each tile has four chains from west to east,
 and each chain ends in a lockup latch, so that a tile-to-tile hop holds at any
-skew below half a shift period. The top has five chains.
+skew below half a shift period. The top has five chains, which end at their
+``scan_out`` pins without a latch of their own (run R12).
 
 =======  ======================================================================
 Chain    Path
 =======  ======================================================================
-0 to 3   ``scan_in[i]``, the top's own ``clk`` flops ahead of the input stage,
-         the input stage, chain i of tiles 0 to 3 in order, the output stage,
+0 to 3   ``scan_in[i]``, the top's own ``clk`` flops of the west region and
+         the channels, the input stage among them, chain i of tiles 0 to 3 in
+         order, the output stage and the other flops of the east strip,
          ``scan_out[i]``
 4        the ``cfg_clk`` flops of the register port
 =======  ======================================================================

@@ -159,6 +159,21 @@ dict for {inst_name pin_names} $sram_pins_by_inst {
 }
 global_connect
 
+# Move each lockup latch one level up the tree
+# A latch takes the falling edge, which leaves the tree about 50 ps after the rising one at the
+# slow corner, and that put the latches outside the port skew window (R14).
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [net_driver [$clock_pin getNet]]
+  if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+    $clock_pin disconnect
+    $clock_pin connect [[$leaf findITerm A] getNet]
+  }
+}
+
 # Buffer the clock port at its pin
 # Sign-off drives every port with a small buffer, which gave 96 ps of slew at the root buffer's
 # input over the wire from the pin.
@@ -241,11 +256,14 @@ estimate_parasitics -placement
 # window at its scan_in port, and repair_timing gives up on it (RSZ-0064). One small delay cell
 # in front of the pin per round closes it with setup to spare.
 # Both corners count, because the port budgets follow the mean arrival and a late flop at the slow
-# corner has the narrower window.
+# corner has the narrower window. Extraction after routing read such endpoints up to 6 ps worse
+# than the estimates here, so they are mended to 5 ps.
+set mend_margin [expr {[info exists hold_mend_margin_ps] ? $hold_mend_margin_ps : 5}]
 for {set round 1} {$round <= 3} {incr round} {
   set misses [dict create]
   foreach scene {fast slow} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $mend_margin -group_path_count 50 \
+        -endpoint_path_count 1] {
       set name [get_full_name [$path pin]]
       if {![dict exists $misses $name]} {
         dict set misses $name [list $scene [sta::time_sta_ui [$path slack]]]

@@ -22,7 +22,35 @@ set west_edge [[[lindex $tiles 0] getBBox] xMin]
 set east_edge [[[lindex $tiles end] getBBox] xMax]
 set channel_y [expr {([[$block getCoreArea] yMin] + [[[lindex $tiles 0] getBBox] yMin]) / 2}]
 
+# Tell whether a register's data meets a port directly or through one buffer
+proc meets_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni {D Q QN} || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![string match BUF* [[$cell getMaster] getName]]} {
+        continue
+      }
+      foreach pin [$cell getITerms] {
+        set far [$pin getNet]
+        if {$far ne "NULL" && $far ne $net && [llength [$far getBTerms]] > 0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Sort the register sinks of clk into the west region, the east strip and the channels by tile
+# The registers on port paths get groups of their own, so that each group lines up with the rest
+# and the port registers stay within the port skew window around their mean.
 set groups [dict create]
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -49,6 +77,9 @@ foreach iterm [$clock_net getITerms] {
       }
     }
     set group channel_$nearest
+  }
+  if {[meets_port $inst]} {
+    append group _port
   }
   dict lappend groups $group $iterm
 }

@@ -8,9 +8,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source $build_dir/objects/5_3_eco_targets.tcl
 
-# Keep the routed database when nothing needs mending
+# Keep the routed database when nothing needs mending, or when the level does not reroute
 if {[dict size $eco_targets] == 0} {
   utl::info FLW 112 "No hold endpoint to mend"
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
+if {[info exists eco_reroute] && !$eco_reroute} {
+  utl::warn FLW 116 "[dict size $eco_targets] hold endpoints left unmended, because this level does not reroute"
   write_db $build_dir/5_3_eco.odb
   exit
 }
@@ -53,27 +58,40 @@ foreach net_name $touched {
   }
 }
 
-# Route the changed nets, dropping the wires of any net whose pin lost its access
+# Route the changed nets
 # The detailed router can stop with DRT-1231 on a net beside a new cell that was never touched.
-# That net's wires then go, and the router runs again.
+# Dropping only that net's wires left 93 spacing faults after 60 iterations in a trial, so every
+# signal wire goes then, and the router starts again from the global routes.
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} result]
-  set messages [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {Pin (\S+) does not have access point} $messages -> pin_name] || $attempt == 5} {
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1} result]
+set messages [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231} "$messages $result"]} {
     utl::error FLW 113 "Routing the ECO failed: $result"
   }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  utl::warn FLW 114 "Attempt $attempt: [$net getName] has no access at $pin_name, routing it again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  utl::warn FLW 114 "A pin lost its access, so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+}
+
+# Keep the routed database when the new routing breaks the rules
+# Routed again in this session, the clock nets broke spacing to the rails on M1 and M2 around the
+# clock gates in both trials (R13, R14), where the routing stage had left none.
+set violations 0
+if {[file exists $report_dir/5_3_eco_drc.rpt]} {
+  set channel [open $report_dir/5_3_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+if {$violations > 0} {
+  utl::warn FLW 115 "The ECO's routing left $violations violations, so the routed database is kept and its $count endpoints stay unmended"
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  exit
 }
 
 # Fill the rows again

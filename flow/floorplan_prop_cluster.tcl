@@ -139,13 +139,22 @@ foreach bus {reg_addr reg_wdata reg_rdata} {
 set pitch [expr {floor(($west_width - 2.0) / (1.25 * [llength $register_pins]) / 0.048) * 0.048}]
 place_edge_pins $register_pins north $pin_layer_north 1.0 $pitch $m5_bands [expr {$west_width - 0.5}]
 
-# Place the clock and reset at the south centre and the test pins beside them
-set test_pins {scan_en test_mode}
+# Place the clock and reset at the south centre, the test pins beside them, the scan inputs under the
+# west region and the scan outputs under the east strip
+# The chains start in the west region and end in the east strip, and a chain head 200 um from
+# its pin missed the 75% input budget by 107 ps at the functional clock.
+set scan_inputs {}
+set scan_outputs {}
 foreach bterm [$block getBTerms] {
-  if {[string match scan_* [$bterm getName]] && [$bterm getName] ni $test_pins} {
-    lappend test_pins [$bterm getName]
+  if {[string match {scan_in\[*} [$bterm getName]]} {
+    lappend scan_inputs [$bterm getName]
+  } elseif {[string match {scan_out\[*} [$bterm getName]]} {
+    lappend scan_outputs [$bterm getName]
   }
 }
 place_edge_pins {clk rst_n} south $pin_layer_south [expr {$width / 2}] 1.0 $m5_bands [expr {$width / 2 + 4}]
-place_edge_pins [lsort -dictionary $test_pins] south $pin_layer_south [expr {$width / 2 + 6}] 1.0 $m5_bands \
-  [expr {$width - 1.0}]
+place_edge_pins {scan_en test_mode} south $pin_layer_south [expr {$width / 2 + 6}] 1.0 $m5_bands [expr {$width / 2 + 10}]
+place_edge_pins [lsort -dictionary $scan_inputs] south $pin_layer_south [expr {$west_width / 2}] 1.0 $m5_bands \
+  [expr {$west_width - 1.0}]
+place_edge_pins [lsort -dictionary $scan_outputs] south $pin_layer_south [expr {$width - $east_strip_um + 2.0}] 1.0 \
+  $m5_bands [expr {$width - 1.0}]

@@ -49,28 +49,57 @@ foreach inst [$block getInsts] {
 set chains [expr {$scan_chains - 1}]
 utl::info FLW 80 "[llength $cfg_flops] cfg_clk flops for chain $chains, clk flops by stretch: [lmap s $stretches {llength $s}]"
 
-# Order flops in columns, up one column and down the next
-proc serpentine {flops column} {
-  set keyed {}
-  foreach flop $flops {
-    lassign $flop inst x y
-    set index [expr {$x / $column}]
-    lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+# Order flops by a walk to the nearest next one, from a start point
+# The walk starts at the scan_in pin, whose budget leaves a quarter of the period, or at tile 3's
+# scan_out pin beside the east strip.
+proc nearest_walk {flops x y} {
+  set order {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $flops $best] inst x y
+    lappend order $inst
+    set flops [lreplace $flops $best $best]
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  return $order
 }
 
+# Put every stretch but the east one ahead of tile 0
+# A tile's scan_out comes from its lockup latch about 70% into the period and meets only the next
+# tile's scan_in, which the budgets were made for. Threaded between the tiles, the channel flops
+# were up to 90 um from the scan_out pins and missed setup by 112 ps (R15).
+set stretches [list [concat {*}[lrange $stretches 0 end-1]] {*}[lrepeat [expr {[llength $tiles] - 1}] {}] \
+  [lindex $stretches end]]
+
 # Split each stretch into bands of equal count, south to north, one for each clk chain
-set column [expr {round($scan_column_um * $dbu)}]
 set pieces {}
 foreach flops $stretches {
   set flops [lsort -integer -index 2 $flops]
   set count [llength $flops]
   set bands {}
   for {set i 0} {$i < $chains} {incr i} {
-    lappend bands [serpentine [lrange $flops [expr {$i * $count / $chains}] [expr {($i + 1) * $count / $chains - 1}]] $column]
+    lappend bands [lrange $flops [expr {$i * $count / $chains}] [expr {($i + 1) * $count / $chains - 1}]]
   }
   lappend pieces $bands
+}
+
+# Find where each band starts: the scan_in pin, or the scan_out pin of the tile before it
+proc pin_centre {iterm_or_bterm} {
+  if {[string match *dbBTerm* $iterm_or_bterm]} {
+    set box [[lindex [$iterm_or_bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$iterm_or_bterm getAvgXY] found x y
+  return [list $x $y]
 }
 
 proc output_net {inst pin} {
@@ -134,7 +163,12 @@ for {set i 0} {$i < $chains} {incr i} {
   set flops 0
   set tail ""
   for {set k 0} {$k < [llength $pieces]} {incr k} {
-    set band [lindex $pieces $k $i]
+    if {$k == 0} {
+      set start [pin_centre [$block findBTerm "scan_in\[$i\]"]]
+    } else {
+      set start [pin_centre [[lindex $tiles [expr {$k - 1}]] findITerm "scan_out\[$i\]"]]
+    }
+    set band [nearest_walk [lindex $pieces $k $i] {*}$start]
     set previous [thread $previous $band]
     incr flops [llength $band]
     if {[llength $band] > 0} {
@@ -157,7 +191,7 @@ for {set i 0} {$i < $chains} {incr i} {
 }
 
 # Stitch chain 4 through the cfg_clk flops
-set flops [serpentine $cfg_flops $column]
+set flops [nearest_walk $cfg_flops {*}[pin_centre [$block findBTerm "scan_in\[$chains\]"]]]
 set tail [[lindex $flops end] getName]
 if {[string match -nocase *sync* $tail]} {
   utl::error FLW 81 "Chain $chains would end on the synchronizer flop $tail"

@@ -120,3 +120,69 @@ follows the table.
      - 0
      - 3,602.7 (25,374 cells)
      - `R9 <r9_tile_first_signoff.rst>`_
+   * - R10
+     - 98f9ff0
+     - prop_tile
+     - synthesis, ``signoff --only rtl``
+     -
+     -
+     -
+     -
+     -
+     - 4,629.1 with macros (22,895 cells)
+     - `R10 <r10_rtl_register_names.rst>`_
+   * - R11
+     - 5c17d34
+     - prop_tile
+     - clock tree, eight settings
+     - +3.9
+     - 0
+     - +0.8 (est.)
+     -
+     -
+     - 3,594.6 (25,497 cells)
+     - `R11 <r11_tile_clock_tree.rst>`_
+   * - R12
+     - 3bde63b
+     - prop_cluster
+     - clock trunk, before repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - `R12 <r12_top_clock_trunk.rst>`_
+   * - R13
+     - 3bde63b
+     - prop_tile
+     - post-route ECO on R9's tile
+     -
+     -
+     -
+     -
+     - 93
+     -
+     - `R13 <r13_eco_trial.rst>`_
+   * - R14
+     - 3bde63b
+     - prop_tile
+     - GDS, full ``signoff``
+     - +9.4
+     - 0
+     - -2.8
+     - 0
+     - 0
+     - 3,574.7 (25,255 cells)
+     - `R14 <r14_tile_second_signoff.rst>`_
+   * - R15
+     - 3bde63b and working tree
+     - prop_cluster
+     - GDS, full ``signoff``
+     - -111.9
+     - -1,799
+     - -28.2
+     - 0
+     - 1
+     -
+     - `R15 <r15_top_first_pass.rst>`_

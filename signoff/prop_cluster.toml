@@ -52,6 +52,14 @@ input_pct = [0.0, 75.0]
 name = ["scan_out"]
 output_pct = [0.0, 30.0]
 
+# Power feed
+# The block is fed at points on the M9 straps under 16 um bump pads on a 40 um grid, VDD and VSS
+# alternating, as the plan sets out. The points are written by scripts/bump_sources.tcl from the
+# block's database (ODB=build/prop_cluster/6_final.odb), and the outline fixes them.
+[power]
+sources.VDD = [["M9", 28.800, 26.420], ["M9", 115.200, 26.420], ["M9", 201.600, 26.420], ["M9", 266.400, 26.420], ["M9", 352.800, 26.420], ["M9", 72.000, 66.420], ["M9", 158.400, 66.420], ["M9", 309.600, 66.420], ["M9", 396.000, 66.420], ["M9", 28.800, 106.420], ["M9", 115.200, 106.420], ["M9", 201.600, 106.420], ["M9", 266.400, 106.420], ["M9", 352.800, 106.420]]
+sources.VSS = [["M9", 68.800, 26.420], ["M9", 155.200, 26.420], ["M9", 241.600, 26.420], ["M9", 306.400, 26.420], ["M9", 392.800, 26.420], ["M9", 25.600, 66.420], ["M9", 112.000, 66.420], ["M9", 198.400, 66.420], ["M9", 349.600, 66.420], ["M9", 68.800, 106.420], ["M9", 155.200, 106.420], ["M9", 241.600, 106.420], ["M9", 306.400, 106.420], ["M9", 392.800, 106.420]]
+
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
@@ -72,10 +80,16 @@ lib = { slow = "build/prop_tile/prop_tile_slow.lib", typical = "build/prop_tile/
 report = "build/signoff/prop_tile/report.json"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "prop_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and the chains now feed the tiles' scan_in pins, which the tiles ignore with scan_en at 0"
+
+# Unused bits of the injection port
+[[allow]]
+what = "unread_input"
+names = ["inj_data[34]", "inj_data[35]", "inj_data[36]", "inj_data[37]", "inj_data[38]", "inj_data[39]", "inj_data[40]", "inj_data[41]", "inj_data[42]", "inj_data[43]", "inj_data[44]", "inj_data[45]", "inj_data[46]", "inj_data[47]", "inj_data[48]", "inj_data[49]", "inj_data[50]", "inj_data[51]", "inj_data[52]", "inj_data[53]", "inj_data[54]", "inj_data[55]", "inj_data[56]", "inj_data[57]", "inj_data[58]", "inj_data[59]", "inj_data[60]", "inj_data[61]", "inj_data[62]", "inj_data[63]"]
+reason = "an injection word has 34 bits, and bits 63 to 34 of the port are reserved and ignored"
 
 [[crossing]]
 scheme = "reset"
@@ -103,3 +117,9 @@ reason = "each side of the register port sees the other domain's reset through a
 scheme = "qualified"
 from = ["u_register_port.held_write_reg", "u_register_port.held_addr*", "u_register_port.held_wdata*", "u_register_port.held_rdata*"]
 reason = "held still while the request or acknowledge is up, and taken only after its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["g_tile[3].u_tile.out_data[80]", "g_tile[3].u_tile.out_data[81]", "g_tile[3].u_tile.out_data[82]", "g_tile[3].u_tile.out_data[83]", "g_tile[3].u_tile.out_data[84]", "g_tile[3].u_tile.out_data[85]", "g_tile[3].u_tile.out_data[86]", "g_tile[3].u_tile.out_data[87]", "g_tile[3].u_tile.out_data[88]", "g_tile[3].u_tile.out_data[89]", "g_tile[3].u_tile.out_data[90]", "g_tile[3].u_tile.out_data[91]", "g_tile[3].u_tile.out_data[92]", "g_tile[3].u_tile.out_data[93]", "g_tile[3].u_tile.out_data[94]", "g_tile[3].u_tile.out_data[95]", "g_tile[3].u_tile.out_data[96]", "g_tile[3].u_tile.out_data[97]", "g_tile[3].u_tile.out_data[98]", "g_tile[3].u_tile.out_data[99]", "g_tile[3].u_tile.out_data[119]", "g_tile[3].u_tile.out_data[120]", "g_tile[3].u_tile.out_data[121]", "g_tile[3].u_tile.out_data[122]", "g_tile[3].u_tile.out_data[123]", "g_tile[3].u_tile.out_data[124]", "g_tile[3].u_tile.out_data[125]", "g_tile[3].u_tile.out_data[126]", "g_tile[3].u_tile.out_data[127]"]
+to = ["u_output_stage.stage1_data[*]_reg"]
+reason = "the tile drives these word bits to zero at two mechanisms (r2 and the reserved bits), so its timing view gives them no arc from the clock"

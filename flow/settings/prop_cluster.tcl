@@ -23,14 +23,16 @@ set pin_layer_south M5
 # Power grid
 # M6 straps follow the tiles' own pitch and phase, so that the chain pins that line up with the
 # tile pins stay clear of them. M7 lands on the tiles' M6 supply pins, and M8 and M9 carry the
-# supply from the bumps.
+# supply from the bumps. M9 is thin, and straps of 1.6 um every 21.6 um dropped 12.3% from the
+# bump points (R15), so M8 and M9 take straps of the 2 um maximum width every 6 um, which carry
+# nothing else.
 set supply_pin_layer ""
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
+set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
 set straps [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap]
 set strap_connections {M5 M6 M6 M7 M7 M8 M8 M9}
 set cut_pitch {M6 0.078 M8 0.114}
@@ -71,7 +73,13 @@ set clock_trunk_stage_ps {35 22}
 set sram_clock_buffer BUFx12_ASAP7_75t_R
 set clock_port_buffer BUFx8_ASAP7_75t_R
 set clock_gate_cell ICGx4_ASAP7_75t_R
-set hold_margin_ps 8
+# Extraction after routing read the injection unit's read path up to 28 ps worse in hold than the
+# estimates (R15), so the top repairs hold to 15 ps.
+set hold_margin_ps 15
+
+# Extraction after routing read hold up to 6 ps worse than the estimates on the tile, so the
+# last misses are mended to 5 ps.
+set hold_mend_margin_ps 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
@@ -79,8 +87,11 @@ set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Post-route ECO
+# The top lists its post-route hold misses without mending them. Rerouting a routed level in the
+# ECO session broke spacing on the tile (R13, R14), and the top's routing takes 22 minutes.
 set eco_hold_margin_ps 2
 set eco_setup_room_ps 60
+set eco_reroute 0
 
 # Layout picture
 set image_resolution 0.2

@@ -1,0 +1,15 @@
+name,figure,value
+prop_tile,bench_cells_per_kcycle,1000
+prop_tile,bench_latency_cycles,272
+prop_tile,cell_area_um2,3574.7
+prop_tile,core_area_um2,8628.3
+prop_tile,die_area_um2,8960.96
+prop_tile,excepted_endpoints,0
+prop_tile,exceptions,6
+prop_tile,hold_slack_ns,0.003746
+prop_tile,period_ns,0.943
+prop_tile,power_mw,60.6447
+prop_tile,setup_slack_ns,0.01558
+prop_tile,synth_cells,22890
+prop_tile,timed_endpoints,21825
+prop_tile,wire_length_um,113252

@@ -6,50 +6,74 @@ one cell per cycle, pass through four copies of the hardened partition
 `prop_tile`, each advancing the field by one time step with generalized
 standard linear solid attenuation, and leave from the east. The block is built
 in ASAP7 at 943 ps (1.06 GHz) with two relaxation mechanisms, 22 SRAM macros
-and about 113,000 placed cells (4 x 23,353 in the tiles and 19,681 in the top).
+and about 122,000 placed cells (4 x 25,255 in the tiles and about 21,000 in the
+top, both counted without fill).
 
 ![prop_cluster after detailed placement](doc/images/prop_cluster_placed.png)
 
-The picture shows the placed top (run R6): the injection buffers and the
+The picture shows the placed top of run R6: the injection buffers and the
 top's own logic in the west region, the four tiles in a row, the output stage
 in the east strip and the injection and reset pipelines in the south channel.
 It is made by `make readme-image LEVEL=prop_cluster`.
 
 ## Status
 
-The design is not signed off. Both levels are placed at 943 ps and meet setup
-at the slow corner with ideal clocks. The tile has also been taken through
-scan stitching, its clock tree, routing and GDS, and its first full `signoff
-run` (R9) passed DRC, LVS, equivalence and gate simulation but missed on
-clock slew, a 6 ps hold path, tie-net slew, IR drop and the RTL comparison.
-Those misses stand in `signoff/pending`. The top has not been routed, so its
-layout, timing and deck checks have not run.
+The design is not signed off.
 
-| Target | Specification | Measured | Run, commit |
+The tile `prop_tile` is taken to GDS by the flow and gave `SIGNOFF PASS` in its
+full `signoff run` (run R16): every check in all three modes at SS, TT and FF,
+with DRC, LVS, equivalence to the synthesized netlist and to the RTL, gate
+simulation, crossings, IR drop and the figures recorded in `runs/signoff.csv`.
+The project's own checks pass on it as well: the scan flush of its four chains,
+the four-state run, the clock slew of every clock-network pin and the target
+checks.
+
+The top `prop_cluster` has been taken to GDS once (run R15), and its sign-off
+failed on IR drop (12.3% against 2.5%), setup on the scan hops out of the
+tiles' lockup latches (-112 ps), hold on the injection read path (-28 ps),
+port skew (50.9 against 47.2 ps), slew on the scan hops into the tiles and one
+routing fault, while DRC, LVS, gate simulation, mutants and the bench passed.
+Those misses stand in `signoff/pending`. The fixes are in the flow, and the
+second pass (R17) is recorded in `runs/` as far as it went.
+
+`make signoff` (below) has not been run from a clean checkout: each level's
+stages were run here one at a time, and the runs are recorded in `runs/`.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile latency, gap-free | at most 275 cycles | 272 | `signoff --only bench`, prop_tile, 334a3fb |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | `signoff --only bench`, prop_cluster, 334a3fb |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 | same runs |
-| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | `signoff --only coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | tile 28 and 20, top 28 and 20 | R8 |
-| Tile setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +31.3 ps | R3, 2cf9a61 |
-| Top setup at SS after placement | WNS 0 (aim at this stage: -47 ps) | +31.7 ps | R6 |
-| Hold, uncertainty 5 ps (A0) | 0 ps | tile -6.1 ps at SS on a scan input, top not measured | R9 |
-| Max data transition | 100 ps (A0), flow repairs to 80 ps | not measured after routing | |
-| Clock net transition | 60 ps | tile 105.9 ps at TT on one branch, top not measured | R9 |
-| SLVT share | at most 35% | tile 0.7%, top 0.8% | R3, R6 |
-| Tile utilization | 54% | 54.0% of the free core at the floorplan, 55.1% placed | R3 |
-| Block outline | about 3.2:1 | 403.8 x 125.8 um, 3.21:1 | R6 |
-| Top channels | at most 12 um | 10.4 um | R6 |
-| Tile cells (estimate about 27,000) | | 23,353 placed | R3 |
-| Top's own cells (estimate about 15,000) | | 19,681 placed | R6 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.69%, top not measured | R9 |
+| Tile latency, gap-free | at most 275 cycles | 272 | R16 |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R15 |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R15, R16 |
+| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | R15, R16, and CI |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | R15, R16 |
+| Tile setup at SS, extracted | WNS 0 | +15.6 ps | R16 |
+| Tile hold, 5 ps uncertainty | 0 ps | +3.7 ps | R16 |
+| Top setup and hold | 0 ps | -111.9 ps and -28.2 ps | R15 |
+| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps at SS | R14 (`scripts/clock_slew.tcl`) |
+| Port skew at port registers | 5% of the period, 47.15 ps | tile within, top 50.9 ps | R16, R15 |
+| SLVT share | at most 35% | tile 0.3%, top 2.9% | R14, R15 (`scripts/check_targets.tcl`) |
+| Tile utilization, cells and macros | 54% | 54% as synthesized, 57.7% routed | R14 |
+| Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | R15 |
+| Top channels | at most 12 um | 10.26 um | R15 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.40%, top 12.3% | R14, R15 |
+| Tile power at the workload | | 60.6 mW, 41.8 mW of it in the SRAMs | R16 |
+| Die areas at RTL freeze | | tile 8,961 um², block 56,584 um² | R14, R15 |
 
-Setup figures are at SS, 0.63 V, 100 C with 30 ps of uncertainty and 5% OCV
-derates. The SRAM macros have only a typical view, so their timing carries a
-10% derate and every figure that depends on them is an estimate. The tile's
-views at the top come from the placed tile with ideal clocks, so the top's
-figures are estimates too. The runs are recorded in `runs/`.
+Setup figures are at SS, 0.63 V, 100 C with 30 ps of setup uncertainty and 5%
+OCV derates, from `signoff`'s own extraction. The SRAM macros have only a
+typical view, so their timing carries a 10% derate and every figure that
+depends on them is an estimate.
+
+## RTL freeze
+
+The RTL is frozen as of commit a28bb1b, the last change to `rtl/` and
+`models/`. Synthesis then sizes the tile's core at 54% utilization with its
+macros counted, which gives a tile die of 77.004 x 116.370 um (8,960.96 um²)
+around a core of 77.004 x 112.050 um, and a block die of 425.952 x 132.840 um
+(56,583.5 um²), 3.21:1, around four tiles at a pitch of 87.264 um. These die
+areas are the outlines to hold as the goal on `die_area_um2` of each level.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Documents
 
@@ -90,11 +114,35 @@ stitched yet) does not fail CI, and is listed.
 |---|---|
 | `make synth LEVEL=prop_tile` | `build/prop_tile/1_synth.v` |
 | `make place LEVEL=prop_tile` | floorplan, power grid, placement, `build/prop_tile/4_place.odb` |
-| `make abstract` | the tile's LEF and per-corner Liberty from the placed tile |
-| `make finish LEVEL=prop_tile` | scan, clock tree, routing, `6_final.odb` and `6_final.gds` |
-| `make place LEVEL=prop_cluster` | the top, with the four tiles as macros |
+| `make finish LEVEL=prop_tile` | scan, clock tree, routing, hold ECO, `6_final.odb` and `6_final.gds` |
+| `make abstract` | the tile's LEF and one Liberty view per corner, each written in a session of its own from the routed tile and its parasitics (`ABSTRACT_SOURCE=4_place` takes the placed tile, as CI does) |
+| `make finish LEVEL=prop_cluster` | the top to GDS, with the four tiles as macros |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours) |
 | `make floorplan-mechanisms` | the tile floorplan at `PROP_MECHANISMS` 1, 2 and 3 |
 | `make image LEVEL=...` | a picture of the placed level |
 
 Each stage saves its database under `build/LEVEL/` and is redone only when the
 content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count.
+`BLOCK_VIEW_DIR=...` on the command line makes the top read tile views from
+another folder as they are.
+
+## Sign-off
+
+`make signoff` runs `scripts/signoff.sh`. It builds both levels, runs
+`signoff run` on `signoff/prop_tile.toml` and `signoff/prop_cluster.toml`, and
+then these checks of the project's own, which cover what the command does not:
+
+| Script | Check |
+|---|---|
+| `scripts/scan_flush.sh` | shifts a pattern through every scan chain of each final netlist and compares what comes out |
+| `scripts/four_state.sh` | four-state Icarus run of each level, RTL and final netlist, with no control output unknown after reset |
+| `scripts/clock_slew.tcl` | slew at every pin of the clock network, every corner and mode, at most 60 ps |
+| `scripts/flat_timing.tcl` | the top with each tile's netlist and parasitics, every corner and mode, including the hops of DR-9 |
+| `scripts/check_targets.tcl` | utilization, SLVT share, outline, tile order, channel widths and pin sides on the final databases |
+| `scripts/check_floorplan.tcl` | the floorplan and scan targets, as in CI, on the final databases |
+| `scripts/ir_total.py` | the static drop of tile and top added per rail, at most 3% |
+| `scripts/macro_density.tcl` | cell density in 1 um steps from each macro's pin edge (DR-12) |
+| `scripts/b0_counts.tcl` | nets over 75 ps and hold endpoints failing at 10 ps, against 8% of the instances (DR-11) |
+
+Each of them fails when it cannot run. The design is signed off only when both
+`signoff` runs end in `SIGNOFF PASS` and every script passes.
