@@ -59,9 +59,9 @@ set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Constrain the scan ports
-# Chains 0 to 3 run on clk and chain 4 holds the cfg_clk registers. Where a chain ends in a lockup
-# latch it is valid about half a period after the clock, so scan_out gets 30% of the period and
-# scan_in 75%, as at the tile. With scan_en at 0 the chains carry no data, but the timer does not
+# Chains 0 to 3 run on clk and chain 4 holds the cfg_clk registers. The budgets are the tile's,
+# 75% of the period for scan_in and 30% for scan_out, which the chains of the top meet without a
+# lockup latch of their own. With scan_en at 0 the chains carry no data, but the timer does not
 # block a scan flop's SI pin, so the same budgets apply in every mode.
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
