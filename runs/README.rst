@@ -186,3 +186,14 @@ follows the table.
      - 1
      -
      - `R15 <r15_top_first_pass.rst>`_
+   * - R16
+     - d45631e
+     - prop_tile
+     - GDS, full ``signoff``, PASS
+     - +15.6
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 3,574.7 (25,256 cells)
+     - `R16 <r16_tile_signoff_pass.rst>`_
