@@ -64,10 +64,13 @@ kit.
 Power
 ~~~~~
 
-The block has VDD and VSS straps on M9 across its whole area. Place your bump
+The block has VDD and VSS straps on M9 across its whole area, 2 um wide every 6
+um, VDD and VSS alternating, and the same on M8 across them. Place your bump
 pads over these straps, and connect them at points on the straps under each pad.
-The block is signed off with its supply fed at such points, and with at most
-2.5% of static drop at the top level and 0.5% inside each tile, 3% in all. Any
+The block is signed off with its supply fed at such points, on a 40 um grid of
+16 um pads with VDD and VSS alternating like a checkerboard
+(``scripts/bump_sources.tcl`` writes the points), and with at most 2.5% of
+static drop at the top level and 0.5% inside each tile, 3% in all. Any
 drop in your bumps and package comes on top of that. The power of the macros is
 estimated in *Design of prop_cluster*, section Power. The logic power comes from
 the workload run of the testbench.

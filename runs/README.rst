@@ -197,3 +197,14 @@ follows the table.
      - 0
      - 3,574.7 (25,256 cells)
      - `R16 <r16_tile_signoff_pass.rst>`_
+   * - R17
+     - this commit
+     - prop_cluster
+     - GDS, full ``signoff``
+     - -59.0
+     - -218
+     - -5.2
+     - 0
+     - 1
+     - 21,479 cells
+     - `R17 <r17_top_second_pass.rst>`_

@@ -28,14 +28,14 @@ proved before, all proved after).
 later passes work on plain flops. The tile holds 13 such arrays. The cluster's
 own RTL holds none.
 
-==============================  ==================  ==================
-Figure                          Before              After
-==============================  ==================  ==================
-``--only rtl`` (floorplan odb)  FAIL, 5 of 6 items  PASS, 7 of 7 items
-registers that differ           101                 0
-points resting on random runs   48                  4
-synthesized cells, area         23,213, 4,658.6 um² 22,895, 4,629.1 um²
-==============================  ==================  ==================
+==============================  ===================  ===================
+Figure                          Before               After
+==============================  ===================  ===================
+``--only rtl`` (floorplan odb)  FAIL, 5 of 6 items   PASS, 7 of 7 items
+registers that differ           101                  0
+points resting on random runs   48                   4
+synthesized cells, area         23,213, 4,658.6 um²  22,895, 4,629.1 um²
+==============================  ===================  ===================
 
 The area includes the five macros. Eleven RTL registers still have no partner
 in the netlist (``u_pressure.factor_sum7[3:1]``, ``product_sum9[3:0]``,

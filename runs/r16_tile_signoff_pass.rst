@@ -41,8 +41,12 @@ The project's own checks on this database, two threads each: the clock slew of
 all 4,722 clock-network pins passes in every corner and mode (worst 44.6 ps at
 SS, 28.5 ps at FF), the floorplan and target checks pass (utilization 54.0% as
 synthesized and 57.7% routed, with the macros, SLVT 0.3%, four chains through
-3,395 flops, nothing above M6), and the scan flush, four-state run, density and
-B0 counts are listed with the top's pass in R17.
+3,395 flops, nothing above M6), the scan flush shifts 512 bits through each of
+the four chains of 848 and 849 flops (Verilator, 66 s), the four-state run of
+the RTL and the final netlist sees no unknown control output, and flat timing
+of the tile alone reads setup +15.6 ps and hold +3.7 ps, as ``signoff`` does.
+The B0 count (DR-11) is 78 drivers of data nets over 75 ps and 3 hold endpoints
+that fail with 10 ps of uncertainty, at least 81 instances or 0.32% of 25,261.
 
 The tile is 25,256 placed cells and 3,574.7 um² of cells in a die of
 8,960.96 um². It draws 60.6 mW at the workload, 41.8 mW of it in its five

@@ -57,8 +57,8 @@ output_pct = [0.0, 30.0]
 # alternating, as the plan sets out. The points are written by scripts/bump_sources.tcl from the
 # block's database (ODB=build/prop_cluster/6_final.odb), and the outline fixes them.
 [power]
-sources.VDD = [["M9", 28.800, 26.420], ["M9", 115.200, 26.420], ["M9", 201.600, 26.420], ["M9", 266.400, 26.420], ["M9", 352.800, 26.420], ["M9", 72.000, 66.420], ["M9", 158.400, 66.420], ["M9", 309.600, 66.420], ["M9", 396.000, 66.420], ["M9", 28.800, 106.420], ["M9", 115.200, 106.420], ["M9", 201.600, 106.420], ["M9", 266.400, 106.420], ["M9", 352.800, 106.420]]
-sources.VSS = [["M9", 68.800, 26.420], ["M9", 155.200, 26.420], ["M9", 241.600, 26.420], ["M9", 306.400, 26.420], ["M9", 392.800, 26.420], ["M9", 25.600, 66.420], ["M9", 112.000, 66.420], ["M9", 198.400, 66.420], ["M9", 349.600, 66.420], ["M9", 68.800, 106.420], ["M9", 155.200, 106.420], ["M9", 241.600, 106.420], ["M9", 306.400, 106.420], ["M9", 392.800, 106.420]]
+sources.VDD = [["M9", 41.000, 26.420], ["M9", 35.000, 26.420], ["M9", 29.000, 26.420], ["M9", 119.000, 26.420], ["M9", 113.000, 26.420], ["M9", 107.000, 26.420], ["M9", 197.000, 26.420], ["M9", 191.000, 26.420], ["M9", 185.000, 26.420], ["M9", 281.000, 26.420], ["M9", 275.000, 26.420], ["M9", 269.000, 26.420], ["M9", 359.000, 26.420], ["M9", 353.000, 26.420], ["M9", 347.000, 26.420], ["M9", 77.000, 66.420], ["M9", 71.000, 66.420], ["M9", 65.000, 66.420], ["M9", 161.000, 66.420], ["M9", 155.000, 66.420], ["M9", 149.000, 66.420], ["M9", 239.000, 66.420], ["M9", 233.000, 66.420], ["M9", 227.000, 66.420], ["M9", 317.000, 66.420], ["M9", 311.000, 66.420], ["M9", 305.000, 66.420], ["M9", 401.000, 66.420], ["M9", 395.000, 66.420], ["M9", 389.000, 66.420], ["M9", 41.000, 106.420], ["M9", 35.000, 106.420], ["M9", 29.000, 106.420], ["M9", 119.000, 106.420], ["M9", 113.000, 106.420], ["M9", 107.000, 106.420], ["M9", 197.000, 106.420], ["M9", 191.000, 106.420], ["M9", 185.000, 106.420], ["M9", 281.000, 106.420], ["M9", 275.000, 106.420], ["M9", 269.000, 106.420], ["M9", 359.000, 106.420], ["M9", 353.000, 106.420], ["M9", 347.000, 106.420]]
+sources.VSS = [["M9", 80.000, 26.420], ["M9", 74.000, 26.420], ["M9", 68.000, 26.420], ["M9", 158.000, 26.420], ["M9", 152.000, 26.420], ["M9", 146.000, 26.420], ["M9", 236.000, 26.420], ["M9", 230.000, 26.420], ["M9", 224.000, 26.420], ["M9", 320.000, 26.420], ["M9", 314.000, 26.420], ["M9", 308.000, 26.420], ["M9", 398.000, 26.420], ["M9", 392.000, 26.420], ["M9", 386.000, 26.420], ["M9", 38.000, 66.420], ["M9", 32.000, 66.420], ["M9", 26.000, 66.420], ["M9", 116.000, 66.420], ["M9", 110.000, 66.420], ["M9", 104.000, 66.420], ["M9", 200.000, 66.420], ["M9", 194.000, 66.420], ["M9", 188.000, 66.420], ["M9", 278.000, 66.420], ["M9", 272.000, 66.420], ["M9", 266.000, 66.420], ["M9", 356.000, 66.420], ["M9", 350.000, 66.420], ["M9", 344.000, 66.420], ["M9", 80.000, 106.420], ["M9", 74.000, 106.420], ["M9", 68.000, 106.420], ["M9", 158.000, 106.420], ["M9", 152.000, 106.420], ["M9", 146.000, 106.420], ["M9", 236.000, 106.420], ["M9", 230.000, 106.420], ["M9", 224.000, 106.420], ["M9", 320.000, 106.420], ["M9", 314.000, 106.420], ["M9", 308.000, 106.420], ["M9", 398.000, 106.420], ["M9", 392.000, 106.420], ["M9", 386.000, 106.420]]
 
 [[macro]]
 name = "fakeram_256x64"

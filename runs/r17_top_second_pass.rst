@@ -1,0 +1,63 @@
+R17: the cluster's second pass
+==============================
+
+The top was rebuilt from synthesis with the fixes that R15 called for, and
+with the signed-off tile of R16 as its macro. Seven threads.
+
+- M8 and M9 carry straps of their 2 um maximum width every 6 um, VDD and VSS
+  alternating (4 um at 10.8 um stopped pdngen with ``PDN-0107``). Under each
+  16 um bump pad three straps of its net now take a feed point, 45 points for
+  each net, written by ``scripts/bump_sources.tcl``.
+- The chains go from ``scan_in[i]`` through the top's flops of the west region
+  and the channels straight into tile 0, through the four tiles tile to tile,
+  and from tile 3 into the east strip. Each part is threaded by a walk to the
+  nearest flop from the pin or tile it follows, and the scan pins stand under
+  the west region and the east strip.
+- The registers on port paths form trunk groups of their own.
+- Hold is repaired to 15 ps in the clock tree stage, and the ECO stage lists
+  what is left without rerouting the top (one endpoint, -3.3 ps at FF).
+
+===================================  ==================  ==================
+Figure                               R15                 R17
+===================================  ==================  ==================
+setup slack, sign-off                -111.9 ps           -59.0 ps
+setup endpoints missing              93                  7
+hold slack, sign-off                 -28.2 ps            -5.2 ps
+port skew                            50.9 ps             within 47.15 ps
+register insertion at SS, flow       450.6 to 557.6 ps   493.2 to 561.8 ps
+IR drop VDD, VSS                     12.25%, 8.06%       1.79%, 1.90%
+pins over the slew limit at SS       42                  2
+routing faults                       1                   1
+clock-network slew, every pin        not run             55.2 ps at SS
+===================================  ==================  ==================
+
+What ``signoff run signoff/prop_cluster.toml -j 8`` still fails:
+
+- slack: ``setup/func/SS: -0.058977 ns, scan_in[2] to
+  u_injection_unit.g_buffer[0].u_scale.scale[7]_reg/SI; 7 of 6575 endpoints
+  miss``. The scan_in budget of 75% of the period leaves about 200 ps to reach
+  the head of a chain, and the nearest flop of the third and fourth bands
+  stands 60 to 80 um from its pin. ``hold/func/FF: -0.005236 ns, scan_in[0] to
+  u_injection_unit.g_buffer[0].u_scale.word[21]_reg/SI``, one endpoint in
+  each mode.
+- electrical: ``slew/func/SS: 2 pins over; worst wire6374/A 0.1353 ns``.
+- routing: the same M4 spacing fault at the pins of the first injection buffer
+  as in R15 (``u_injection_unit.g_buffer[0].u_buffer.u_macro`` against the
+  other buffer's ``read_data[0]`` at 16.708, 44.184 um).
+
+Structure, crossings, equiv and rtl pass with the entries added after R15, and
+the clocks, ir, lvs, gatesim and bench checks pass. The results of drc,
+mutants, levels, goals and record are in the run's closing lines below.
+
+Own checks on this top, three threads each: the clock slew of all 4,224
+clock-network pins passes at every corner and mode (55.2 ps at SS, 45.1 ps at
+TT, 41.4 ps at FF), the scan flush passes on all five chains (4,083 flops in
+each of chains 0 to 3, counting the tiles', and 131 in chain 4; Verilator,
+96 s), the four-state run of the RTL and the final netlist with the tile's
+netlist sees no unknown control output, and the target and floorplan checks
+pass (3.21:1, channels of 10.26 um, tiles in order, SLVT 3.0%, five chains
+through 2,878 top flops, nothing above M7). The B0 count (DR-11) is 162
+drivers of data nets over 75 ps and 4 hold endpoints failing with 10 ps, at
+least 166 instances or 0.77% of 21,479. Flat timing did not run: in the flat
+netlist the nets of the top's SPEF that meet a tile pin end on a hierarchical
+pin, and 1,766 drivers were left without parasitics, which the script refuses.

@@ -6,14 +6,15 @@ one cell per cycle, pass through four copies of the hardened partition
 `prop_tile`, each advancing the field by one time step with generalized
 standard linear solid attenuation, and leave from the east. The block is built
 in ASAP7 at 943 ps (1.06 GHz) with two relaxation mechanisms, 22 SRAM macros
-and about 122,000 placed cells (4 x 25,255 in the tiles and about 21,000 in the
-top, both counted without fill).
+and about 122,500 placed cells (4 x 25,256 in the tiles and 21,479 in the top,
+both counted without fill).
 
 ![prop_cluster after detailed placement](doc/images/prop_cluster_placed.png)
 
-The picture shows the placed top of run R6: the injection buffers and the
+The picture shows the placed top of run R17: the two injection buffers and the
 top's own logic in the west region, the four tiles in a row, the output stage
-in the east strip and the injection and reset pipelines in the south channel.
+in the east strip and the injection and reset pipelines in the south channel,
+with the scan pins under the west region and the east strip.
 It is made by `make readme-image LEVEL=prop_cluster`.
 
 ## Status
@@ -28,13 +29,15 @@ The project's own checks pass on it as well: the scan flush of its four chains,
 the four-state run, the clock slew of every clock-network pin and the target
 checks.
 
-The top `prop_cluster` has been taken to GDS once (run R15), and its sign-off
-failed on IR drop (12.3% against 2.5%), setup on the scan hops out of the
-tiles' lockup latches (-112 ps), hold on the injection read path (-28 ps),
-port skew (50.9 against 47.2 ps), slew on the scan hops into the tiles and one
-routing fault, while DRC, LVS, gate simulation, mutants and the bench passed.
-Those misses stand in `signoff/pending`. The fixes are in the flow, and the
-second pass (R17) is recorded in `runs/` as far as it went.
+The top `prop_cluster` has been taken to GDS twice. In its second pass (run
+R17) `signoff` passes equivalence to the synthesized netlist and to the RTL,
+LVS, gate simulation, crossings, clocks (port skew included), IR drop (1.79% and
+1.90% against 2.5%) and the bench, and misses on setup at the chain heads
+behind the scan inputs (-59.0 ps, 7 endpoints), hold at one scan input (-5.2 ps),
+slew on two pins and one routing fault at an injection buffer's pins. Those
+misses stand in `signoff/pending`, with the project's flat timing script, which
+does not yet run on the routed top. The clock slew, scan flush, four-state and
+target checks pass on the top.
 
 `make signoff` (below) has not been run from a clean checkout: each level's
 stages were run here one at a time, and the runs are recorded in `runs/`.
@@ -42,20 +45,21 @@ stages were run here one at a time, and the runs are recorded in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Tile latency, gap-free | at most 275 cycles | 272 | R16 |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R15 |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R15, R16 |
-| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | R15, R16, and CI |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | R15, R16 |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R17 |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R16, R17 |
+| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | R16, R17, and CI |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | R15, R16, and CI |
 | Tile setup at SS, extracted | WNS 0 | +15.6 ps | R16 |
 | Tile hold, 5 ps uncertainty | 0 ps | +3.7 ps | R16 |
-| Top setup and hold | 0 ps | -111.9 ps and -28.2 ps | R15 |
-| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps at SS | R14 (`scripts/clock_slew.tcl`) |
-| Port skew at port registers | 5% of the period, 47.15 ps | tile within, top 50.9 ps | R16, R15 |
-| SLVT share | at most 35% | tile 0.3%, top 2.9% | R14, R15 (`scripts/check_targets.tcl`) |
+| Top setup and hold | 0 ps | -59.0 ps and -5.2 ps, on scan inputs | R17 |
+| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps, top 55.2 ps, at SS | R16, R17 (`scripts/clock_slew.tcl`) |
+| Port skew at port registers | 5% of the period, 47.15 ps | within on both levels | R16, R17 |
+| SLVT share | at most 35% | tile 0.3%, top 3.0% | R16, R17 (`scripts/check_targets.tcl`) |
 | Tile utilization, cells and macros | 54% | 54% as synthesized, 57.7% routed | R14 |
 | Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | R15 |
 | Top channels | at most 12 um | 10.26 um | R15 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.40%, top 12.3% | R14, R15 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.40%, top 1.79% (VDD) and 1.90% (VSS) | R16, R17 |
+| B0 scope (DR-11) | at most 8% of the instances | tile 0.32%, top 0.77% | R16, R17 (`scripts/b0_counts.tcl`) |
 | Tile power at the workload | | 60.6 mW, 41.8 mW of it in the SRAMs | R16 |
 | Die areas at RTL freeze | | tile 8,961 um², block 56,584 um² | R14, R15 |
 
