@@ -46,8 +46,21 @@ What ``signoff run signoff/prop_cluster.toml -j 8`` still fails:
   other buffer's ``read_data[0]`` at 16.708, 44.184 um).
 
 Structure, crossings, equiv and rtl pass with the entries added after R15, and
-the clocks, ir, lvs, gatesim and bench checks pass. The results of drc,
-mutants, levels, goals and record are in the run's closing lines below.
+so do clocks, ir, lvs, gatesim, bench, mutants, levels (on the tile's report
+of R16), goals and drc (the deck ran on 121 of the die's 602 windows). The
+run ended::
+
+    SIGNOFF FAIL prop_cluster (not signed off): 26 passed; failed: routing, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The rows for routing, slack, electrical and record went into
+``signoff/pending`` after this run had started, so the run counted them as
+failures. Nothing has been run since to show them as open.
+
+The top draws 265.3 mW at the workload, 256.5 mW of it in its macros, the four
+tiles included. ``scripts/ir_total.py`` adds the tile's drop to the top's at
+each tile: VDD 15.26 mV (2.18%) at tile 3 and VSS 15.84 mV (2.26%) at tile 0,
+within 3%. Its check against the report's own figure first failed on the
+report's rounding to 0.1 mV, and now allows half the last printed digit.
 
 Own checks on this top, three threads each: the clock slew of all 4,224
 clock-network pins passes at every corner and mode (55.2 ps at SS, 45.1 ps at

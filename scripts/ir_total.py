@@ -70,7 +70,9 @@ def check_against_report(folder, check, net, worst_mv):
     for item in check.get("items", []):
         if item.get("name") == f"drop/{net}":
             match = re.search(r"([-\d.]+) mV", item.get("text", ""))
-            if match and abs(float(match.group(1)) - worst_mv) > 0.01:
+            # The report rounds the figure, to 0.1 mV on a large drop, so allow half its last digit
+            decimals = len(match.group(1).partition(".")[2]) if match else 0
+            if match and abs(float(match.group(1)) - worst_mv) > 0.5 * 10 ** -decimals + 1e-9:
                 raise InputError(f"{folder}: ir/{net}.voltage.csv gives {worst_mv:.3f} mV, "
                                  f"report.json {match.group(1)} mV")
             return

@@ -58,9 +58,9 @@ stages were run here one at a time, and the runs are recorded in `runs/`.
 | Tile utilization, cells and macros | 54% | 54% as synthesized, 57.7% routed | R14 |
 | Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | R15 |
 | Top channels | at most 12 um | 10.26 um | R15 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.40%, top 1.79% (VDD) and 1.90% (VSS) | R16, R17 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.40%, top 1.79% (VDD) and 1.90% (VSS), together 2.18% and 2.26% | R16, R17 (`scripts/ir_total.py`) |
 | B0 scope (DR-11) | at most 8% of the instances | tile 0.32%, top 0.77% | R16, R17 (`scripts/b0_counts.tcl`) |
-| Tile power at the workload | | 60.6 mW, 41.8 mW of it in the SRAMs | R16 |
+| Power at the workload | | tile 60.6 mW (41.8 mW in its SRAMs), block 265.3 mW | R16, R17 |
 | Die areas at RTL freeze | | tile 8,961 um², block 56,584 um² | R14, R15 |
 
 Setup figures are at SS, 0.63 V, 100 C with 30 ps of setup uncertainty and 5%
