@@ -107,10 +107,13 @@ This is what CI runs (`.ci/run`). It checks the lock, runs both testbenches
 with coverage and mutants through `signoff`, runs the model's own test,
 synthesizes and places the tile, synthesizes the top, runs `signoff --early`
 on both levels, builds the tile floorplan at one, two and three mechanisms,
-floorplans the top, and holds the floorplans to the floorplan and scan
-targets. It takes about 13 minutes on 15 cores and ends with a line such as
-`11 passed, 0 failed`, after a line with the number of open steps. A step that is open (the scan chains are not
-stitched yet) does not fail CI, and is listed.
+floorplans the top, holds the floorplans to the floorplan and scan targets,
+and runs the target checks of `scripts/check_targets.tcl`, `ir_total.py` and
+`macro_density.tcl` on good inputs and on planted bad ones
+(`tests/run_target_checks.sh`). It takes about 10 minutes on 15 cores and ends
+with a line such as `12 passed, 0 failed`, after a line with the number of open
+steps. A step that is open (the placed databases of CI have no stitched scan
+chains yet) does not fail CI, and is listed.
 
 ## Build
 
