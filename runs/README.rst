@@ -2,6 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow or of ``signoff``, with the commit it ran on.
+The RTL is frozen as of commit a28bb1b, the last change to ``rtl/`` and
+``models/``, and every run from R9 on used it unchanged. At that RTL the tile's
+die is 77.004 x 116.370 um (8,960.96 um²) and the block's 425.952 x 132.840 um
+(56,583.5 um²).
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup
 uncertainty and 5% derates. Clocks are ideal until the clock tree is built, so
 hold is not reported before it. A record of each run that decided something

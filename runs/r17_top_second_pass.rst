@@ -74,3 +74,11 @@ drivers of data nets over 75 ps and 4 hold endpoints failing with 10 ps, at
 least 166 instances or 0.77% of 21,479. Flat timing did not run: in the flat
 netlist the nets of the top's SPEF that meet a tile pin end on a hierarchical
 pin, and 1,766 drivers were left without parasitics, which the script refuses.
+
+The arrival spread of the four tile clock pins was read with OpenROAD on the
+final database and its SPEF, one corner a session, with the flow's SDC: 249.5,
+278.4, 264.9 and 235.6 ps at SS (42.7 ps apart) and 139.7, 152.2, 146.7 and
+136.6 ps at FF (15.7 ps apart). The plan asks for 10 ps. The trunk pads each
+tile's chain with whole buffers of 22 to 35 ps to line its registers up with
+the top's, which leaves this much between the tiles. The register insertion of
+the top reads 511.6 ps at SS (493.2 to 561.8) and 289.2 ps at FF.

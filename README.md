@@ -36,7 +36,8 @@ LVS, gate simulation, crossings, clocks (port skew included), IR drop (1.79% and
 behind the scan inputs (-59.0 ps, 7 endpoints), hold at one scan input (-5.2 ps),
 slew on two pins and one routing fault at an injection buffer's pins. Those
 misses stand in `signoff/pending`, with the project's flat timing script, which
-does not yet run on the routed top. The clock slew, scan flush, four-state and
+does not yet run on the routed top, and the spread of the four tile clock pins
+(42.7 ps at SS against the plan's 10 ps). The clock slew, scan flush, four-state and
 target checks pass on the top.
 
 `make signoff` (below) has not been run from a clean checkout: each level's
