@@ -54,7 +54,15 @@ run ended::
 
 The rows for routing, slack, electrical and record went into
 ``signoff/pending`` after this run had started, so the run counted them as
-failures. Nothing has been run since to show them as open.
+failures. A second run on the same database, ``signoff run
+signoff/prop_cluster.toml -j 12 --record``, wrote the top's figures to
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF FAIL prop_cluster (not signed off): 26 passed; failed: record; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Its one failure was the pending row for the record, under which nothing failed
+once the figures were written. That row is now gone, and no run has been made
+since it went.
 
 The top draws 265.3 mW at the workload, 256.5 mW of it in its macros, the four
 tiles included. ``scripts/ir_total.py`` adds the tile's drop to the top's at

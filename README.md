@@ -37,8 +37,9 @@ behind the scan inputs (-59.0 ps, 7 endpoints), hold at one scan input (-5.2 ps)
 slew on two pins and one routing fault at an injection buffer's pins. Those
 misses stand in `signoff/pending`, with the project's flat timing script, which
 does not yet run on the routed top, and the spread of the four tile clock pins
-(42.7 ps at SS against the plan's 10 ps). The clock slew, scan flush, four-state and
-target checks pass on the top.
+(42.7 ps at SS against the plan's 10 ps). The top's figures are recorded in
+`runs/signoff.csv` too. The clock slew, scan flush, four-state and target checks
+pass on the top.
 
 `make signoff` (below) has not been run from a clean checkout: each level's
 stages were run here one at a time, and the runs are recorded in `runs/`.
