@@ -12,6 +12,7 @@ export LEVEL PROP_MECHANISMS NUM_THREADS
 BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 BLOCK_VIEW_DIR := $(BUILD_ROOT)/prop_tile
 include flow/$(LEVEL).mk
+GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 export BUILD_DIR BLOCK_VIEW_DIR RTL_FILES MACRO_NAMES BLOCK_NAMES
 
 FLOW_SDC := constraints/$(LEVEL).flow.sdc
@@ -81,10 +82,10 @@ $(BUILD_DIR)/3_pdn.odb: $(STAMPS)/pdn
 
 # Global placement
 $(STAMPS)/global_place: $(BUILD_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ flow/global_place.tcl $(SESSION) $(BUILD_DIR)/3_pdn.odb
+	@$(STAMP) $@ $(GLOBAL_PLACE_SCRIPT) $(SESSION) $(BUILD_DIR)/3_pdn.odb
 
 $(BUILD_DIR)/4_1_global_place.odb: $(STAMPS)/global_place
-	$(call stage,4_1_global_place,openroad -no_init -no_splash -exit flow/global_place.tcl)
+	$(call stage,4_1_global_place,openroad -no_init -no_splash -exit $(GLOBAL_PLACE_SCRIPT))
 
 # Repair and detailed placement
 $(STAMPS)/place: $(BUILD_DIR)/4_1_global_place.odb FORCE
@@ -102,7 +103,7 @@ $(BUILD_DIR)/4_2_scan.odb: $(STAMPS)/scan
 
 # Clock tree and timing repair
 $(STAMPS)/cts: $(BUILD_DIR)/4_2_scan.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(SESSION) $(BUILD_DIR)/4_2_scan.odb
+	@$(STAMP) $@ flow/cts.tcl $(wildcard flow/cts_$(LEVEL).tcl) $(SESSION) $(BUILD_DIR)/4_2_scan.odb
 
 $(BUILD_DIR)/5_1_cts.odb: $(STAMPS)/cts
 	$(call stage,5_1_cts,openroad -no_init -no_splash -exit flow/cts.tcl)

@@ -6,6 +6,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set cfg_period 8000
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 
+# Give scan_in the functional budget of the chain's data inputs (prop_cluster.tcl)
+set scan_in_max 380
+
 source [file join [file dirname [info script]] prop_cluster.tcl]
 
 # Constrain the test pins

@@ -59,13 +59,20 @@ set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Constrain the scan ports
-# Chains 0 to 3 run on clk and chain 4 holds the cfg_clk registers. The budgets are the tile's,
-# 75% of the period for scan_in and 30% for scan_out, which the chains of the top meet without a
-# lockup latch of their own. With scan_en at 0 the chains carry no data, but the timer does not
-# block a scan flop's SI pin, so the same budgets apply in every mode.
+# Chains 0 to 3 run on clk and chain 4 holds the cfg_clk registers. In the test modes the chains
+# shift at the test clock, and scan_in takes the tile's 75% of the period and scan_out 30%, which
+# the chains of the top meet without a lockup latch of their own. With scan_en at 0 the chains carry
+# no data, but the timer does not block a scan flop's SI pin, so the functional clock times them
+# too. There a 75% budget left no window (run R17): counted from the mean register arrival, setup
+# at SS left 95 ps from scan_in to a chain head, and hold at FF asked 52 ps of it, because 5%
+# derates on a 500 ps tree take about 50 ps at each end. At the functional clock the mode file
+# gives scan_in the budget of the chain's data inputs, 380 ps, in scan_in_max.
+if {![info exists scan_in_max]} {
+  set scan_in_max [expr {0.75 * $clk_period}]
+}
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$outside -max [expr {0.75 * $clk_period}] $scan_inputs
+set_input_delay {*}$outside -max $scan_in_max $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max [expr {0.30 * $clk_period}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -53,8 +53,8 @@ Pins                                                     Side
 ``reg_*``, ``cfg_clk``, ``cfg_rst_n``                    north
 ``clk``, ``rst_n``                                       south, middle
 ``scan_en``, ``test_mode``                               south, middle
-``scan_in``                                              south, under the west region
-``scan_out``                                             south, under the east strip
+``scan_in``, ``scan_out[4]``                             south, under the west region
+``scan_out[3:0]``                                        south, under the east strip
 =======================================================  ==============
 
 Signals inside the block use M1 to M7, and M8 and M9 carry only power. Keep chip

@@ -260,6 +260,15 @@ in a channel. The hops across a channel are about 10 um of wire from pin to pin
 and need neither buffers nor antenna diodes. The rows of the south channel run
 the length of the block and get taps as usual.
 
+The global placement of the top fixes the output stage's registers in the east
+strip, each data bit at the height of its ``out_data`` pin, before it places
+the rest. Left free, the placer put the stage's row and strip counters in the
+west region beside the register file that reads their events, so that tile 3's
+``out_valid`` crossed the die to them in one cycle (run R17). Synthesis merges
+the equal strip length registers of the input and output stages into one, which
+both compare with their column count, so that register is fixed at the middle
+of the south channel, half the die from either stage.
+
 The per-tile injection buses, their returned ``inj_ready`` and ``inj_late``
 pulses and the tile reset pass through one or two register stages in the south
 channel, the last of them next to the tile, so that no path between the top and
@@ -294,11 +303,16 @@ separate macro tree whose arrival differs from that of the registers.
 The trunk is laid by the flow itself (``flow/cts_prop_cluster.tcl``), because the
 tiles cover most of the core and the tree builder's branch points fell on them
 (run R12). A root buffer at the pin drives one chain of buffers along the south
-channel to each tile pin and to each group of the top's registers: the west
-region, the east strip, the channel registers beside each tile, and in each of
-these the registers on port paths apart. The tree builder builds only below the
-end of each chain, and the flow then pads each chain at its start until its
-registers line up with the latest group.
+channel to each group of the top's registers: the west region, the east strip,
+the channel registers beside each tile, and in each of these the registers on
+port paths apart. The four tile pins hang on an H-tree of their own, a head
+buffer at the middle of the tiles, a branch of two buffers to the middle of
+each pair and a leaf buffer under each pin, all 43.6 um apart, so that every
+pin sits behind the same buffers and wire (run R18). Separate chains of 18 to
+156 um, padded one by one, had left the pins 42.7 ps apart at SS (run R17). The
+tree builder builds only below the end of each chain, and the flow then pads
+each chain, and the tile tree as a whole, at its start until its registers line
+up with the latest group.
 
 Every clock gate is the kit's ICG behind the ``clock_gate`` wrapper, with its test
 enable on ``scan_en``, sized to ``ICGx4`` by the flow. The tree is built to the 60
@@ -347,7 +361,8 @@ Chain    Path
          the channels, the input stage among them, chain i of tiles 0 to 3 in
          order, the output stage and the other flops of the east strip,
          ``scan_out[i]``
-4        the ``cfg_clk`` flops of the register port
+4        the ``cfg_clk`` flops of the register port, from ``scan_in[4]`` to
+         ``scan_out[4]``, both under the west region
 =======  ======================================================================
 
 No chain mixes clocks.
@@ -398,7 +413,13 @@ registers next to each tile and reads the tile's injection outputs there.
 
 The scan pins at both levels have budgets of their own, 75% of the period for
 ``scan_in`` and 30% for ``scan_out``, because a chain that ends in a lockup
-latch changes about half a period after the clock edge.
+latch changes about half a period after the clock edge. At the top the
+functional mode gives ``scan_in`` 380 ps instead, the budget of the cell stream
+beside it. ``scan_en`` holds the chains still there, but the timer still times
+``scan_in`` to the chain heads at 943 ps, and with 75% it left no window (run
+R17). The input delay of 707 ps and 5% derates on a 500 ps tree at each end
+left 95 ps at SS for the path to a chain head, while hold at FF asked for 52 ps
+of it. The shift and capture modes keep 75% of their 10 ns clock.
 
 SLVT cells stay at or under 35% of the cells at each level. The constraints that
 the flow reads leave ``scan_en`` and ``test_mode`` free, so that shift paths
@@ -440,7 +461,9 @@ power grid are frozen, and at most 8% of the instances of each level may be
 touched. A0 keeps room for this in four ways.
 
 - A0 repairs data nets to 80 ps of transition, so that only nets between 75 and
-  80 ps remain for B0. A flop that drives four ``NAND2x1`` inputs over 5 um sees
+  80 ps remain for B0. The top repairs to 70 ps, because its long south-channel
+  nets read up to 30% slower after extraction than in the flow's estimates
+  (run R17). A flop that drives four ``NAND2x1`` inputs over 5 um sees
   about 4.6 fF and 82 ps, which is legal at 100 ps and not at 75 ps.
 - The 30 ps hold margin of the tile budgets stays in, so that the one tile change
   of B0 holds in all four placements.

@@ -85,10 +85,13 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Lay a chain of buffers from a start net along the channel and then up to a point
-proc lay_chain {name from_net from_x to_x to_y stages} {
+proc lay_chain {name from_net from_x to_x to_y stages {step_um ""}} {
   global block trunk_master channel_y dbu clock_trunk_max_step_um
+  if {$step_um eq ""} {
+    set step_um $clock_trunk_max_step_um
+  }
   set length [expr {abs($to_x - $from_x) + abs($to_y - $channel_y)}]
-  set stages [expr {max($stages, int(ceil($length / ($clock_trunk_max_step_um * $dbu))))}]
+  set stages [expr {max($stages, int(ceil($length / double($step_um * $dbu))))}]
   set net $from_net
   for {set i 1} {$i <= $stages} {incr i} {
     set along [expr {$length * $i / double($stages)}]
@@ -148,23 +151,47 @@ dict for {group iterms} $groups {
     $stages [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Give each tile clock pin its chain, ending under the pin
+# Give the tile clock pins an H-tree of their own
+# Chains from the root straight to each pin ran 18 to 156 um with four buffers each, and each took
+# its own whole-buffer pad, which left the four pins 42.7 ps apart at SS after routing (run R17)
+# against the plan's 10 ps. A head at the middle of the tiles now feeds a branch to the middle of
+# each pair of tiles, and each branch a leaf under each of its two pins, so that every pin sits
+# behind the same buffers over the same length. The pads go in front of the head, for all four.
+set tile_pins {}
 foreach tile $tiles {
-  set iterm [$tile findITerm clk]
-  lassign [$iterm getAvgXY] found x y
-  set name [regsub -all {[^A-Za-z0-9]+} [$tile getName] _]
-  lassign [lay_chain $name $root_net $root_x $x $channel_y [dict get $clock_trunk_stages tile]] net stages
-  $iterm disconnect
-  $iterm connect $net
-  dict set trunk_chains $name [list tile [$tile getName]]
-  utl::info FLW 121 [format "%s/clk behind %d trunk buffers" [$tile getName] $stages]
+  lassign [[$tile findITerm clk] getAvgXY] found x y
+  lappend tile_pins $x
 }
+set tile_mid [expr {round(([lindex $tile_pins 0] + [lindex $tile_pins end]) / 2.0)}]
+lassign [lay_chain tiles $root_net $root_x $tile_mid $channel_y 1] head_net
+set tile_names {}
+foreach side {west east} pair {{0 1} {2 3}} {
+  set pair_x [expr {round(([lindex $tile_pins [lindex $pair 0]] + [lindex $tile_pins [lindex $pair 1]]) / 2.0)}]
+  set branch_stages [expr {int(ceil(abs($pair_x - $tile_mid) / double($clock_tile_tree_step_um * $dbu)))}]
+  lassign [lay_chain tiles_$side $head_net $tile_mid $pair_x $channel_y $branch_stages $clock_tile_tree_step_um] \
+    branch_net
+  foreach k $pair {
+    set tile [lindex $tiles $k]
+    set iterm [$tile findITerm clk]
+    set name [regsub -all {[^A-Za-z0-9]+} [$tile getName] _]
+    set leaf_stages [expr {int(ceil(abs([lindex $tile_pins $k] - $pair_x) / double($clock_tile_tree_step_um * $dbu)))}]
+    lassign [lay_chain $name $branch_net $pair_x [lindex $tile_pins $k] $channel_y $leaf_stages \
+      $clock_tile_tree_step_um] net stages
+    $iterm disconnect
+    $iterm connect $net
+    lappend tile_names [$tile getName]
+    utl::info FLW 121 [format "%s/clk behind the tile tree's head, %d branch and %d leaf buffers" [$tile getName] \
+      $branch_stages $stages]
+  }
+}
+dict set trunk_chains tiles [list tile $tile_names]
 
 # Pad the early chains once the clocks are propagated
 # Each tile's registers count at its pin arrival plus the mean of the insertion delays that its
-# slow view gives. Every chain gets buffers at its start, beside the root, for the time by which
-# its registers lead the latest group. A buffer there takes 22 to 35 ps at the slow corner, so the
-# first pass counts the longest and the second makes up the rest.
+# slow view gives, and the four tiles at the mean of theirs. Every chain gets buffers at its start,
+# beside the root, for the time by which its registers lead the latest group. A buffer there takes
+# 22 to 35 ps at the slow corner, so the first pass counts the longest and the second makes up the
+# rest.
 proc balance_trunk {pass} {
   global trunk_chains clock_trunk_buffer clock_trunk_stage_ps root_x channel_y dbu
   set channel [open $::env(BLOCK_VIEW_DIR)/prop_tile_slow.lib]
@@ -180,8 +207,14 @@ proc balance_trunk {pass} {
   dict for {name chain} $trunk_chains {
     lassign $chain kind members
     if {$kind eq "tile"} {
-      set pin [get_pins [string map {\\ ""} $members]/clk]
-      dict set arrivals $name [expr {[get_property $pin arrival_max_rise] + $tile_insertion}]
+      set pins {}
+      foreach member $members {
+        lappend pins [get_property [get_pins [string map {\\ ""} $member]/clk] arrival_max_rise]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+      dict set arrivals $name [expr {$mean + $tile_insertion}]
+      utl::info FLW 124 [format "tile clock pins at %s ps, %.1f ps apart" [join [lmap p $pins {format %.1f $p}] ", "] \
+        [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
     } else {
       set sum 0.0
       foreach iterm $members {

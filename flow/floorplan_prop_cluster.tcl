@@ -68,9 +68,9 @@ foreach inst $tiles x $tile_x {
 set y $margin
 foreach inst $buffers {
   place_macro -macro_name [$inst getName] -location "0 $y" -orientation MY -exact
-  set y [expr {$y + $buffer_height}]
+  set y [expr {$y + $buffer_height + $buffer_gap_um}]
 }
-set buffer_top $y
+set buffer_top [expr {$y - $buffer_gap_um}]
 
 # Leave a soft band for hold cells along the buffers' pin edge and a hard keep-out behind it
 # As in the tile, allow two BUFx2 on each data input at half density along the 42 um edge.
@@ -142,11 +142,15 @@ place_edge_pins $register_pins north $pin_layer_north 1.0 $pitch $m5_bands [expr
 # Place the clock and reset at the south centre, the test pins beside them, the scan inputs under the
 # west region and the scan outputs under the east strip
 # The chains start in the west region and end in the east strip, and a chain head 200 um from
-# its pin missed the 75% input budget by 107 ps at the functional clock.
+# its pin missed the 75% input budget by 107 ps at the functional clock. Chain 4 holds only the
+# register port's flops in the west region, so its output stands there too: under the east strip
+# its last hop ran 400 um along the south channel and broke the slew limit (run R17).
 set scan_inputs {}
 set scan_outputs {}
 foreach bterm [$block getBTerms] {
   if {[string match {scan_in\[*} [$bterm getName]]} {
+    lappend scan_inputs [$bterm getName]
+  } elseif {[$bterm getName] eq "scan_out\[4\]"} {
     lappend scan_inputs [$bterm getName]
   } elseif {[string match {scan_out\[*} [$bterm getName]]} {
     lappend scan_outputs [$bterm getName]

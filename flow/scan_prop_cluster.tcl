@@ -50,8 +50,8 @@ set chains [expr {$scan_chains - 1}]
 utl::info FLW 80 "[llength $cfg_flops] cfg_clk flops for chain $chains, clk flops by stretch: [lmap s $stretches {llength $s}]"
 
 # Order flops by a walk to the nearest next one, from a start point
-# The walk starts at the scan_in pin, whose budget leaves a quarter of the period, or at tile 3's
-# scan_out pin beside the east strip.
+# The walk starts at the scan_in pin, whose input budget is the tightest path into a chain, or at
+# tile 3's scan_out pin beside the east strip.
 proc nearest_walk {flops x y} {
   set order {}
   while {[llength $flops] > 0} {

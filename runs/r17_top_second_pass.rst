@@ -35,9 +35,15 @@ What ``signoff run signoff/prop_cluster.toml -j 8`` still fails:
 
 - slack: ``setup/func/SS: -0.058977 ns, scan_in[2] to
   u_injection_unit.g_buffer[0].u_scale.scale[7]_reg/SI; 7 of 6575 endpoints
-  miss``. The scan_in budget of 75% of the period leaves about 200 ps to reach
-  the head of a chain, and the nearest flop of the third and fourth bands
-  stands 60 to 80 um from its pin. ``hold/func/FF: -0.005236 ns, scan_in[0] to
+  miss``. Four of the seven are chain heads behind ``scan_in[0]`` to
+  ``scan_in[3]`` (-59.0 to -10.0 ps), whose 75% budget leaves about 200 ps to
+  reach the head of a chain. The other three are
+  ``u_output_stage.stage1_valid_reg/D`` from tile 3's ``out_valid``
+  (-34.8 ps), which the placer had put in the west region, and two registers
+  of the first injection buffer's scaler (-8.9 and -8.5 ps). This record
+  first put all seven down to the scan inputs; the list was read again from
+  the run's ``timing/func/SS/sta.tsv`` for R18.
+  ``hold/func/FF: -0.005236 ns, scan_in[0] to
   u_injection_unit.g_buffer[0].u_scale.word[21]_reg/SI``, one endpoint in
   each mode.
 - electrical: ``slew/func/SS: 2 pins over; worst wire6374/A 0.1353 ns``.

@@ -220,35 +220,52 @@ if {[catch {
   }
   puts "linked $leaves cells, tiles: [expr {[llength $tiles] ? [join $tile_names {, }] : {none}}]"
 
-  # Annotate each tile copy and the top
+  # Annotate the top and then each tile copy
   # The files are read without -corner. With it, each read replaces the corner's parasitics, so
   # only the last file would count. The session holds one corner, which gets them all.
+  # The top's SPEF must be read first. OpenSTA keeps a net that meets a tile pin under the top
+  # net, and a read under -path adds the tile's half of the wire to it, but a read at the top
+  # replaces whatever the net already held.
+  # Coupling capacitors are kept rather than grounded, because a read under -path drops those on
+  # the tile's port node when it grounds them.
+  set spef_options -keep_capacitive_coupling
   if {$level eq "prop_cluster"} {
+    if {$top_spef ne "none" && ![read_spef {*}$spef_options $top_spef]} {
+      error "could not read $top_spef"
+    }
     foreach name $tile_names {
-      if {![read_spef -path $name $tile_spef]} {
+      if {![read_spef {*}$spef_options -path $name $tile_spef]} {
         error "could not read $tile_spef for $name"
       }
     }
-    if {$top_spef ne "none" && ![read_spef $top_spef]} {
-      error "could not read $top_spef"
-    }
-  } elseif {![read_spef $tile_spef]} {
+  } elseif {![read_spef {*}$spef_options $tile_spef]} {
     error "could not read $tile_spef"
   }
 
-  # Count the loaded nets left without parasitics
+  # Count the loaded drivers left without parasitics
+  # The report lists drivers with no network, then drivers whose network misses loads, each
+  # followed by the missing loads. Drivers with no leaf load are left out of the count.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   set unannotated {}
+  set partial {}
+  set unloaded 0
+  set section ""
   foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
-      set pin [[sta::top_instance] find_pin $name]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partially]} {
+      set section [expr {$partially eq "" ? "none" : "partial"}]
+      continue
     }
-    if {$pin eq ""} continue
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    if {$section eq "partial"} {
+      lappend partial $name
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "report_parasitic_annotation names $name, which is not a pin or port"
+    }
     set loaded 0
     set iterator [$pin connected_pin_iterator]
     while {[$iterator has_next]} {
@@ -260,16 +277,24 @@ if {[catch {
     $iterator finish
     if {$loaded} {
       lappend unannotated $name
-    }
-  }
-  if {[llength $unannotated] > 0} {
-    if {$level eq "prop_cluster" && $top_spef eq "none"} {
-      puts "[llength $unannotated] loaded drivers have no parasitics, as the top's SPEF was left out"
     } else {
-      error "[llength $unannotated] loaded drivers have no parasitics, first [lindex $unannotated 0]"
+      incr unloaded
     }
   }
-  puts "parasitics read"
+  if {$section ne "partial"} {
+    error "report_parasitic_annotation gave no partial count, output starts: [string range $annotation 0 200]"
+  }
+  set missing [expr {[llength $unannotated] + [llength $partial]}]
+  set counts "[llength $unannotated] loaded drivers without parasitics, [llength $partial] whose\
+    parasitics miss loads, $unloaded without loads"
+  if {$missing > 0} {
+    if {$level eq "prop_cluster" && $top_spef eq "none"} {
+      puts "$counts, as the top's SPEF was left out"
+    } else {
+      error "$counts, first [lindex [concat $unannotated $partial] 0]"
+    }
+  }
+  puts "parasitics read: $counts"
 
   # Read the level's constraints with the built clock tree
   # The SDC counts its port budgets from the mean clock arrival at the registers. Sign-off leaves

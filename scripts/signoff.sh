@@ -2,7 +2,8 @@
 # Full build and sign-off of both levels
 
 cd "$(dirname "$0")/.."
-export NUM_THREADS=${NUM_THREADS:-6}
+export NUM_THREADS=${NUM_THREADS:-8}
+signoff_threads=${SIGNOFF_THREADS:-6}
 build=build
 logs=$build/signoff/logs
 mkdir -p "$logs"
@@ -44,17 +45,39 @@ verdict() {
   fi
 }
 
-# Build the tile, its views and the cluster to GDS
+# Build the tile and its views
 step tile_build make finish LEVEL=prop_tile || exit 1
 step tile_views make abstract LEVEL=prop_tile || exit 1
-step cluster_build make finish LEVEL=prop_cluster || exit 1
 
-# Run the sign-off command on each level
+# Sign off the tile while the cluster is built
+# The two runs share the machine, each with its own threads. The tile's run is judged once the
+# cluster's build has ended.
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
-verdict tile_signoff signoff run signoff/prop_tile.toml -j "$NUM_THREADS" "${record[@]}"
+echo "== tile_signoff: signoff run signoff/prop_tile.toml, beside the cluster's build"
+tile_start=$SECONDS
+signoff run signoff/prop_tile.toml -j "$signoff_threads" "${record[@]}" > "$logs/tile_signoff.log" 2>&1 &
+tile_job=$!
+step cluster_build make finish LEVEL=prop_cluster
+cluster_built=$?
+wait $tile_job
+tile_code=$?
+verdict=$(grep -E '^SIGNOFF ' "$logs/tile_signoff.log" | tail -n 1)
+echo "   tile_signoff ended (exit $tile_code) in $((SECONDS - tile_start)) s: ${verdict:-no verdict}"
+if [[ $verdict == "SIGNOFF PASS"* ]]; then
+  results+=("PASS tile_signoff")
+else
+  results+=("FAIL tile_signoff: ${verdict:-no verdict}")
+  status=1
+fi
+if [ $cluster_built -ne 0 ]; then
+  printf '%s\n' "${results[@]}"
+  exit 1
+fi
+
+# Sign off the cluster
 verdict cluster_signoff signoff run signoff/prop_cluster.toml -j "$NUM_THREADS" "${record[@]}"
 
 # Run the project's own checks on the final layouts

@@ -44,8 +44,16 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan_in takes the chain's data input budget at the functional clock, where scan_en holds its
+# data out of every register, and 75% of the test clock when the chains shift (see the constraints)
 [[timing.port]]
 name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 75.0]
 
 [[timing.port]]

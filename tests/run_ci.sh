@@ -81,6 +81,7 @@ step tile_floorplan env LEVEL=prop_tile ODB=$build/prop_tile/4_1_global_place.od
 step cluster_floorplan_check env LEVEL=prop_cluster ODB=$build/prop_cluster/2_floorplan.odb \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step floorplan_rejects bash tests/run_checks.sh
+step flat_rejects bash tests/cases/flat_spef_bad/run_case.sh
 step target_checks env TILE_PLACED=$build/prop_tile/4_place.odb TILE_FINAL=$build/prop_tile/4_place.odb \
   TOP_PLACED=$build/prop_cluster/2_floorplan.odb bash tests/run_target_checks.sh
 

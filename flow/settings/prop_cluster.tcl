@@ -12,6 +12,10 @@ set core_utilization 0.54
 set tile_pattern *u_tile*
 set buffer_pattern *u_buffer*
 set hold_band_um 6.0
+# The buffers stand one above the other, and abutted, the upper one's lowest read pin lay 48 nm over
+# the lower one's edge, where its wire broke M4 spacing in both routed runs (R15, R17). Twelve M4
+# tracks apart (0.576 um), which keeps the pins on the tracks, they leave room for the pin's access.
+set buffer_gap_um 0.576
 set keepout_buffers_per_pin 2
 set keepout_fill 0.5
 set pin_pitch_um 0.384
@@ -44,7 +48,9 @@ set sram_m5_strap {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
-set max_transition_ps 80
+# The flow's estimates read a long south-channel net 30% faster than extraction did (106 against
+# under 80 ps at SS, run R17), so the top repairs slew to 70 ps against the 100 ps limit.
+set max_transition_ps 70
 set setup_margin_ps 30
 set slvt_cap_percent 35
 
@@ -68,7 +74,10 @@ set clock_slew_target_ps 50
 set max_clock_slew_ps 60
 set clock_trunk_buffer BUFx16f_ASAP7_75t_R
 set clock_trunk_max_step_um 40
-set clock_trunk_stages {tile 4 west 6 east 8 channel 9}
+# The four tile clock pins hang on an H-tree of their own: a head at the middle of the tiles, a
+# branch to the middle of each pair and a leaf under each pin, every stage 43.6 um, one half pitch.
+set clock_tile_tree_step_um 45
+set clock_trunk_stages {west 6 east 8 channel 9}
 set clock_trunk_stage_ps {35 22}
 set sram_clock_buffer BUFx12_ASAP7_75t_R
 set clock_port_buffer BUFx8_ASAP7_75t_R
