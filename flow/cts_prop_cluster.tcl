@@ -193,7 +193,32 @@ dict set trunk_chains tiles [list tile $tile_names]
 # 22 to 35 ps at the slow corner, so the first pass counts the longest and the second makes up the
 # rest.
 proc balance_trunk {pass} {
-  global trunk_chains clock_trunk_buffer clock_trunk_stage_ps root_x channel_y dbu
+  global trunk_chains clock_trunk_buffer clock_trunk_stage_ps root_x channel_y dbu clock_wire_layer
+
+  # Estimate the clock wires on their layer again
+  # Reading the constraints after the tree sets the kit's clock wire, 51 ohm/um against 19 on M5,
+  # which made the long west chain look slow, so that it came out early once routed and the channel
+  # groups behind it missed hold by up to 17.7 ps at SS (first pass of run R18).
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+
+  # Keep hold repair off the scan enable pins
+  # The flow leaves scan_en free, so the timer checks hold from its pin to every SE pin, which the
+  # sign-off modes hold constant. In the first pass of run R18 hold repair put one BUFx2 in front
+  # of 14 SE pins and left them at 130 ps of slew. This holds for the rest of this stage only.
+  set_false_path -hold -from [get_ports scan_en]
+
+  # Buffer cfg_clk at its pin
+  # The tree builder's root for cfg_clk stood away from the north pin, and the input reached 64.8 ps
+  # of slew over the wire from the pin (first pass of run R18). clk has such a buffer already.
+  if {$pass == 1} {
+    set pin_box [[lindex [[[ord::get_db_block] findBTerm cfg_clk] getBPins] 0] getBBox]
+    insert_buffer -net [get_nets cfg_clk] -buffer_cell $::clock_port_buffer -buffer_name clkbuf_cfg_port \
+      -net_name cfg_clk_port -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+      [expr {[$pin_box yMin] / double($dbu) - 1.0}]]
+  }
+
+  # Find when each chain's registers are clocked
   set channel [open $::env(BLOCK_VIEW_DIR)/prop_tile_slow.lib]
   set view [read $channel]
   close $channel

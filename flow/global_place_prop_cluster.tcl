@@ -110,6 +110,24 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 57 "[llength $registers] output stage registers fixed in the east strip, $shared strip length registers in the south channel"
 
+# Fix the event registers of the counters beside the register file
+# Each counter takes its event from a register of the register file, which the placer put beside
+# whichever unit sends the event. The one for tile 3's late event stood beside tile 3, and its
+# 32-bit count in the west region missed setup by 34.8 ps at SS (first pass of run R18). Fixed in
+# the north of the west region, where the register file stands, only the single-bit hop into the
+# register crosses the die.
+set file_x [expr {round($tile_west / 2 + 10.0 * $dbu)}]
+set file_y [expr {[[$block getCoreArea] yMax] - round(35.0 * $dbu)}]
+set events 0
+foreach inst [$block getInsts] {
+  if {[string match u_register_file.g_counter*.u_counter.count_reg [$inst getName]]} {
+    fix_register $inst $file_x $file_y [expr {$file_x - round(15.0 * $dbu)}]
+    lappend fixed $inst
+    incr events
+  }
+}
+utl::info FLW 58 "$events counter event registers fixed beside the register file"
+
 # Place timing and routability driven
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -117,6 +135,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
+
 
 estimate_parasitics -placement
 report_stage 4_1_global_place

@@ -202,7 +202,7 @@ follows the table.
      - 3,574.7 (25,256 cells)
      - `R16 <r16_tile_signoff_pass.rst>`_
    * - R17
-     - this commit
+     - 2ee0fa3
      - prop_cluster
      - GDS, full ``signoff``
      - -59.0

@@ -83,8 +83,9 @@ set sram_clock_buffer BUFx12_ASAP7_75t_R
 set clock_port_buffer BUFx8_ASAP7_75t_R
 set clock_gate_cell ICGx4_ASAP7_75t_R
 # Extraction after routing read the injection unit's read path up to 28 ps worse in hold than the
-# estimates (R15), so the top repairs hold to 15 ps.
-set hold_margin_ps 15
+# estimates (R15), and the scaler's registers 27 ps worse at SS (first pass of R18), so the top
+# repairs hold to 20 ps.
+set hold_margin_ps 20
 
 # Extraction after routing read hold up to 6 ps worse than the estimates on the tile, so the
 # last misses are mended to 5 ps.
