@@ -422,12 +422,12 @@ left 95 ps at SS for the path to a chain head, while hold at FF asked for 52 ps
 of it. The shift and capture modes keep 75% of their 10 ns clock.
 
 SLVT cells stay at or under 35% of the cells at each level. The constraints that
-the flow reads leave ``scan_en`` free, so that shift paths behind clock gates are
-timed and get hold repair in the flow and in the ECO. Only the sign-off mode
-files hold it by case analysis. The tile's flow leaves ``test_mode`` free too,
-while the top's holds it at 0: at the top it put every reset register behind
-``rst_n`` at 943 ps through the synchronizer bypass, which sign-off times at the
-10 ns test clock, and setup repair then spent itself on those paths (run R18).
+the flow reads leave ``scan_en`` and ``test_mode`` free, so that shift paths
+behind clock gates are timed and get hold repair in the flow and in the ECO. Only
+the sign-off mode files hold them by case analysis. With ``test_mode`` free, the
+reset pins reach every reset register through the synchronizer bypass, which
+sign-off times only at the 10 ns test clock, so the top's flow bounds the reset
+pins by 10 ns. At 943 ps those paths took the whole of setup repair (run R18).
 
 Power
 -----
