@@ -13,6 +13,7 @@ BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 BLOCK_VIEW_DIR := $(BUILD_ROOT)/prop_tile
 include flow/$(LEVEL).mk
 GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
+ECO_SWAP_SCRIPT ?= $(wildcard flow/eco_swap_$(LEVEL).tcl)
 export BUILD_DIR BLOCK_VIEW_DIR RTL_FILES MACRO_NAMES BLOCK_NAMES
 
 FLOW_SDC := constraints/$(LEVEL).flow.sdc
@@ -117,11 +118,12 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route
 
 # Post-route hold ECO
 $(STAMPS)/eco: $(BUILD_DIR)/5_2_route.odb FORCE
-	@$(STAMP) $@ flow/eco_find.tcl flow/eco.tcl $(SESSION) $(BUILD_DIR)/5_2_route.odb
+	@$(STAMP) $@ flow/eco_find.tcl flow/eco.tcl $(ECO_SWAP_SCRIPT) $(SESSION) $(BUILD_DIR)/5_2_route.odb
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco
 	$(call stage,5_3_eco_find,openroad -no_init -no_splash -exit flow/eco_find.tcl)
 	$(call stage,5_3_eco,openroad -no_init -no_splash -exit flow/eco.tcl)
+	$(if $(ECO_SWAP_SCRIPT),$(call stage,5_3_eco_swap,openroad -no_init -no_splash -exit $(ECO_SWAP_SCRIPT)))
 
 # Final database, netlist, reports and GDS
 $(STAMPS)/finish: $(BUILD_DIR)/5_3_eco.odb $(BLOCK_GDS) FORCE

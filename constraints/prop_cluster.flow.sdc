@@ -19,6 +19,11 @@ source [file join [file dirname [info script]] prop_cluster.tcl]
 # In the functional mode sign-off still bounds the pins to their synchronizers by one clk period.
 set_max_delay 10000 -ignore_clock_latency -from $reset_inputs
 
+# Limit fanout for repair
+# A BUFx10 that drove 17 loads over 17 um, repaired to 70 ps before routing, read 100.1 to 101.4 ps
+# at sign-off (run R19), so repair splits such nets before routing.
+set_max_fanout 12 [current_design]
+
 # Constrain the test pins
 # scan_en and test_mode are left free here, so that the shift paths behind the clock gates are timed
 # and get hold repair. Both are static while the chip runs, so they take no input budget.

@@ -93,7 +93,10 @@ for level in prop_tile prop_cluster; do
   step "${level}_four_state" env LEVEL=$level NETLIST=$build/$level/6_final.v \
     TILE_NETLIST=$build/prop_tile/6_final.v WORK=$build/signoff/work/four_state_$level bash scripts/four_state.sh
 done
-step flat_timing env REPORT_DIR=$build/signoff/own/flat_timing sta -no_init -exit scripts/flat_timing.tcl
+for level in prop_tile prop_cluster; do
+  step "${level}_flat_timing" env LEVEL=$level REPORT_DIR=$build/signoff/own/flat_timing_$level \
+    sta -no_init -exit scripts/flat_timing.tcl
+done
 step ir_total python3 scripts/ir_total.py --tile $build/signoff/prop_tile --top $build/signoff/prop_cluster
 
 # Measure what the design review asks of the routed levels
