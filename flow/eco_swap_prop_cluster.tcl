@@ -10,11 +10,12 @@ set eco_swap_setup_ps 20
 set eco_swap_slew_ps 90
 set eco_swap_hold_guard_ps 10
 
-# Extract, then annotate each corner from the SPEF
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/objects/5_3_eco_swap.spef
+# Annotate each corner from the ECO's extraction
+# Extracting here would drop the router's patches from the database that this stage writes, as
+# it did in run R20 (1,759 spacing faults and a wire missing from the GDS). The ECO leaves the
+# routing of this level as it is, so the SPEF that it extracted in a session of its own holds.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/objects/5_3_eco_swap.spef
+  read_spef -corner $corner $build_dir/objects/5_3_eco_before.spef
 }
 
 # Give a cell its faster twin, if the library has one and hold allows
