@@ -20,7 +20,7 @@ failed=0
 expect() {
   local name=$1 status=$2 pattern=$3 top_spef=$4 tile_spef=$5
   echo "running $name: top $top_spef, tile $tile_spef"
-  TOP_NETLIST=$work/prop_cluster.v TOP_SPEF=$work/$top_spef TILE_NETLIST=$work/prop_tile.v \
+  LEVEL=prop_cluster TOP_NETLIST=$work/prop_cluster.v TOP_SPEF=$work/$top_spef TILE_NETLIST=$work/prop_tile.v \
     TILE_SPEF=$work/$tile_spef SDC_DIR=$work/constraints REPORT_DIR=$work/$name CORNERS=slow MODES=func \
     NUM_THREADS=${NUM_THREADS:-4} sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$work/$name.log" 2>&1
   local result=$?
