@@ -309,7 +309,9 @@ port paths apart. The four tile pins hang on an H-tree of their own, a head
 buffer at the middle of the tiles, a branch of two buffers to the middle of
 each pair and a leaf buffer under each pin, all 43.6 um apart, so that every
 pin sits behind the same buffers and wire (run R18). Separate chains of 18 to
-156 um, padded one by one, had left the pins 42.7 ps apart at SS (run R17). The
+156 um, padded one by one, had left the pins 42.7 ps apart at SS (run R17).
+The routed tree read 5.8 ps in run R19 and 21.6 ps in run R21, so the 10 ps is
+not yet met. The
 tree builder builds only below the end of each chain, and the flow then pads
 each chain, and the tile tree as a whole, at its start until its registers line
 up with the latest group.

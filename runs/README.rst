@@ -212,3 +212,47 @@ follows the table.
      - 1
      - 21,479 cells
      - `R17 <r17_top_second_pass.rst>`_
+   * - R18
+     - ffb1fed, dcdb4e6
+     - prop_cluster
+     - GDS twice, ``signoff --only timing,routing``
+     - -33.9
+     - -273.1
+     - +13.8
+     - 0
+     - 0
+     - 
+     - `R18 <r18_top_third_pass.rst>`_
+   * - R19
+     - da9e877
+     - both, from a clean checkout
+     - ``make signoff``: tile PASS, top 26 passed
+     - -2.5
+     - -4.2
+     - +13.9
+     - 0
+     - 0
+     - 3,027.0 (22,084 instances)
+     - `R19 <r19_clean_build.rst>`_
+   * - R20
+     - bd2966d
+     - both, from a clean checkout
+     - ``make signoff``, stopped: top routing and LVS fail
+     - 
+     - 
+     - 
+     - 0
+     - 1,759
+     - 
+     - `R20 <r20_threshold_swaps.rst>`_
+   * - R21
+     - d8c745c
+     - both, from a clean checkout
+     - ``make signoff``: both PASS, 21 of 21 steps
+     - +24.9
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 3,091.9 (23,079 cells)
+     - `R21 <r20_threshold_swaps.rst>`_

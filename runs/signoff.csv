@@ -1,19 +1,19 @@
 name,figure,value
 prop_cluster,bench_cells_per_kcycle,1000
 prop_cluster,bench_latency_cycles,1094
-prop_cluster,cell_area_um2,2963.28
+prop_cluster,cell_area_um2,3091.91
 prop_cluster,core_area_um2,54743.4
 prop_cluster,die_area_um2,56583.5
 prop_cluster,excepted_endpoints,4898
 prop_cluster,exceptions,12
-prop_cluster,hold_slack_ns,-0.005236
+prop_cluster,hold_slack_ns,0.013595
 prop_cluster,max_delays_ns,10.943
 prop_cluster,period_ns,0.943
-prop_cluster,power_mw,265.293
-prop_cluster,setup_slack_ns,-0.058977
+prop_cluster,power_mw,266.245
+prop_cluster,setup_slack_ns,0.024878
 prop_cluster,synth_cells,19021
 prop_cluster,timed_endpoints,20225
-prop_cluster,wire_length_um,119907
+prop_cluster,wire_length_um,141424
 prop_tile,bench_cells_per_kcycle,1000
 prop_tile,bench_latency_cycles,272
 prop_tile,cell_area_um2,3574.7

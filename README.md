@@ -6,63 +6,65 @@ one cell per cycle, pass through four copies of the hardened partition
 `prop_tile`, each advancing the field by one time step with generalized
 standard linear solid attenuation, and leave from the east. The block is built
 in ASAP7 at 943 ps (1.06 GHz) with two relaxation mechanisms, 22 SRAM macros
-and about 122,500 placed cells (4 x 25,256 in the tiles and 21,479 in the top,
-both counted without fill).
+and about 124,100 placed cells (4 x 25,256 in the tiles and 23,079 in the top,
+both counted without fill or taps).
 
 ![prop_cluster after detailed placement](doc/images/prop_cluster_placed.png)
 
-The picture shows the placed top of run R17: the two injection buffers and the
-top's own logic in the west region, the four tiles in a row, the output stage
-in the east strip and the injection and reset pipelines in the south channel,
-with the scan pins under the west region and the east strip.
+The picture shows the placed top of runs R20 and R21: the two injection buffers
+and the top's own logic in the west region, the four tiles in a row, the output
+stage fixed in the east strip and the injection and reset pipelines in the south
+channel, with the scan pins under the west region and the east strip.
 It is made by `make readme-image LEVEL=prop_cluster`.
 
 ## Status
 
-The design is not signed off.
+Both levels are signed off by `signoff` from a clean checkout (run R21):
+`make signoff` built the tile and the cluster to GDS in a fresh clone and ended
+with `SIGNOFF PASS prop_tile: 27 passed` and `SIGNOFF PASS prop_cluster: 28
+passed`, every check in all three modes at SS, TT and FF, with DRC, LVS,
+equivalence to the synthesized netlist and to the RTL, gate simulation, mutants,
+crossings, clocks and port skew, IR drop and the bench. The figures are recorded
+in `runs/signoff.csv`. The project's own checks of that run are listed in
+`runs/r20_threshold_swaps.rst`, and the top's DRC deck ran on 121 of its 602
+windows, as `signoff` samples them.
 
-The tile `prop_tile` is taken to GDS by the flow and gave `SIGNOFF PASS` in its
-full `signoff run` (run R16): every check in all three modes at SS, TT and FF,
-with DRC, LVS, equivalence to the synthesized netlist and to the RTL, gate
-simulation, crossings, IR drop and the figures recorded in `runs/signoff.csv`.
-The project's own checks pass on it as well: the scan flush of its four chains,
-the four-state run, the clock slew of every clock-network pin and the target
-checks.
+The last misses of the top were closed by a threshold swap after the hold ECO
+(`flow/eco_swap_prop_cluster.tcl`), which gives 47 cells of the routed top their
+LVT or SLVT twin without touching the routing. Before it (run R19), the top
+missed setup by 2.5 ps on three registers and the slew limit by 1.4 ps on two
+pins.
 
-The top `prop_cluster` has been taken to GDS twice. In its second pass (run
-R17) `signoff` passes equivalence to the synthesized netlist and to the RTL,
-LVS, gate simulation, crossings, clocks (port skew included), IR drop (1.79% and
-1.90% against 2.5%) and the bench, and misses on setup at the chain heads
-behind the scan inputs (-59.0 ps, 7 endpoints), hold at one scan input (-5.2 ps),
-slew on two pins and one routing fault at an injection buffer's pins. Those
-misses stand in `signoff/pending`, with the project's flat timing script, which
-does not yet run on the routed top, and the spread of the four tile clock pins
-(42.7 ps at SS against the plan's 10 ps). The top's figures are recorded in
-`runs/signoff.csv` too. The clock slew, scan flush, four-state and target checks
-pass on the top.
+One target of the plan is missed and stands in `signoff/pending`: the four tile
+clock pins, which hang on an H-tree of their own, arrive 21.6 ps apart at SS and
+15.8 ps at FF on the routed top of R21, against 10 ps. The same tree read 5.8 ps
+and 3.0 ps in R19, before the fanout limit that closed the slew miss, and 1.6 ps
+in the flow's estimate. Flat timing of the top with each tile's parasitics
+(`scripts/flat_timing.tcl`) meets setup and hold on every hop in every corner and
+mode.
 
-`make signoff` (below) has not been run from a clean checkout: each level's
-stages were run here one at a time, and the runs are recorded in `runs/`.
+This is the A0 stepping. The B0 hold and transition ECO has not been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Tile latency, gap-free | at most 275 cycles | 272 | R16 |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R17 |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R16, R17 |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R17, R21 |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R16, R21 |
 | Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | R16, R17, and CI |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | R15, R16, and CI |
-| Tile setup at SS, extracted | WNS 0 | +15.6 ps | R16 |
-| Tile hold, 5 ps uncertainty | 0 ps | +3.7 ps | R16 |
-| Top setup and hold | 0 ps | -59.0 ps and -5.2 ps, on scan inputs | R17 |
-| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps, top 55.2 ps, at SS | R16, R17 (`scripts/clock_slew.tcl`) |
-| Port skew at port registers | 5% of the period, 47.15 ps | within on both levels | R16, R17 |
-| SLVT share | at most 35% | tile 0.3%, top 3.0% | R16, R17 (`scripts/check_targets.tcl`) |
+| Tile setup at SS, extracted | WNS 0 | +15.6 ps | R16, R21 |
+| Tile hold, 5 ps uncertainty | 0 ps | +3.7 ps | R16, R21 |
+| Top setup and hold | 0 ps | +24.9 ps and +13.6 ps | R21 |
+| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps, top 46.4 ps, at SS | R21 (`scripts/clock_slew.tcl`) |
+| Tile clock pins apart | 10 ps at every corner | 21.6 ps at SS, 15.8 ps at FF (missed; 5.8 ps and 3.0 ps in R19) | R21 (`scripts/flat_timing.tcl`) |
+| Port skew at port registers | 5% of the period, 47.15 ps | tile 43.0 ps, top 44.9 ps | R21 |
+| SLVT share | at most 35% | tile 0.3%, top 1.8% | R21 (`scripts/check_targets.tcl`) |
 | Tile utilization, cells and macros | 54% | 54% as synthesized, 57.7% routed | R14 |
 | Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | R15 |
 | Top channels | at most 12 um | 10.26 um | R15 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.40%, top 1.79% (VDD) and 1.90% (VSS), together 2.18% and 2.26% | R16, R17 (`scripts/ir_total.py`) |
-| B0 scope (DR-11) | at most 8% of the instances | tile 0.32%, top 0.77% | R16, R17 (`scripts/b0_counts.tcl`) |
-| Power at the workload | | tile 60.6 mW (41.8 mW in its SRAMs), block 265.3 mW | R16, R17 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.40%, top 1.89%, together 2.19% (VDD) and 2.26% (VSS) | R21 (`scripts/ir_total.py`) |
+| B0 scope (DR-11) | at most 8% of the instances | tile 0.32%, top 0.10% | R21 (`scripts/b0_counts.tcl`) |
+| Power at the workload | | tile 60.6 mW (41.8 mW in its SRAMs), block 266.2 mW | R21 |
 | Die areas at RTL freeze | | tile 8,961 um², block 56,584 um² | R14, R15 |
 
 Setup figures are at SS, 0.63 V, 100 C with 30 ps of setup uncertainty and 5%
@@ -110,10 +112,12 @@ with coverage and mutants through `signoff`, runs the model's own test,
 synthesizes and places the tile, synthesizes the top, runs `signoff --early`
 on both levels, builds the tile floorplan at one, two and three mechanisms,
 floorplans the top, holds the floorplans to the floorplan and scan targets,
-and runs the target checks of `scripts/check_targets.tcl`, `ir_total.py` and
+runs the target checks of `scripts/check_targets.tcl`, `ir_total.py` and
 `macro_density.tcl` on good inputs and on planted bad ones
-(`tests/run_target_checks.sh`). It takes about 10 minutes on 15 cores and ends
-with a line such as `12 passed, 0 failed`, after a line with the number of open
+(`tests/run_target_checks.sh`), and runs `scripts/flat_timing.tcl` on a small
+two-tile case with complete parasitics and with three planted gaps
+(`tests/cases/flat_spef_bad`). It takes about 10 minutes on 15 cores and ends
+with a line such as `13 passed, 0 failed`, after a line with the number of open
 steps. A step that is open (the placed databases of CI have no stitched scan
 chains yet) does not fail CI, and is listed.
 
@@ -123,7 +127,7 @@ chains yet) does not fail CI, and is listed.
 |---|---|
 | `make synth LEVEL=prop_tile` | `build/prop_tile/1_synth.v` |
 | `make place LEVEL=prop_tile` | floorplan, power grid, placement, `build/prop_tile/4_place.odb` |
-| `make finish LEVEL=prop_tile` | scan, clock tree, routing, hold ECO, `6_final.odb` and `6_final.gds` |
+| `make finish LEVEL=prop_tile` | scan, clock tree, routing, hold ECO, `6_final.odb` and `6_final.gds` (the top also takes its threshold swaps after the ECO) |
 | `make abstract` | the tile's LEF and one Liberty view per corner, each written in a session of its own from the routed tile and its parasitics (`ABSTRACT_SOURCE=4_place` takes the placed tile, as CI does) |
 | `make finish LEVEL=prop_cluster` | the top to GDS, with the four tiles as macros |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks (hours) |
@@ -131,22 +135,25 @@ chains yet) does not fail CI, and is listed.
 | `make image LEVEL=...` | a picture of the placed level |
 
 Each stage saves its database under `build/LEVEL/` and is redone only when the
-content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count.
+content of its inputs changes. `NUM_THREADS` (default 4, and 8 in `make
+signoff`) pins the thread count.
 `BLOCK_VIEW_DIR=...` on the command line makes the top read tile views from
 another folder as they are.
 
 ## Sign-off
 
 `make signoff` runs `scripts/signoff.sh`. It builds both levels, runs
-`signoff run` on `signoff/prop_tile.toml` and `signoff/prop_cluster.toml`, and
-then these checks of the project's own, which cover what the command does not:
+`signoff run` on `signoff/prop_tile.toml` beside the cluster's build and then on
+`signoff/prop_cluster.toml`, and then these checks of the project's own, which
+cover what the command does not. From a clean checkout it takes about 100
+minutes on 15 cores, about 45 of them for the tile and its views (run R19).
 
 | Script | Check |
 |---|---|
 | `scripts/scan_flush.sh` | shifts a pattern through every scan chain of each final netlist and compares what comes out |
 | `scripts/four_state.sh` | four-state Icarus run of each level, RTL and final netlist, with no control output unknown after reset |
 | `scripts/clock_slew.tcl` | slew at every pin of the clock network, every corner and mode, at most 60 ps |
-| `scripts/flat_timing.tcl` | the top with each tile's netlist and parasitics, every corner and mode, including the hops of DR-9 |
+| `scripts/flat_timing.tcl` | each level flat, the top with each tile's netlist and parasitics, every corner and mode, including the hops of DR-9 and the tile clock pins |
 | `scripts/check_targets.tcl` | utilization, SLVT share, outline, tile order, channel widths and pin sides on the final databases |
 | `scripts/check_floorplan.tcl` | the floorplan and scan targets, as in CI, on the final databases |
 | `scripts/ir_total.py` | the static drop of tile and top added per rail, at most 3% |
