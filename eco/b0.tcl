@@ -306,36 +306,55 @@ utl::info FLW 206 "[dict size $reroute] nets to route again"
 
 # Route the changed nets
 # The detailed router can stop with DRT-1231 on an untouched pin beside a new cell (run R23: two SI
-# pins of the tile). Routing again only the nets of those pins left 195 spacing faults and shorts
-# on M1 to M3 after 64 iterations (run R24), so every signal wire goes then, the clock nets
-# excepted, and the router starts again from the global routes.
+# pins of the tile), or keep faults it cannot clear: routing again every signal net but the clock
+# nets left the same 195 shorts and spacing faults from the 6th to the 64th iteration (run R24),
+# 36 of them between the clock tree's vias and the rails on M1. So
+# the first attempt has 20 iterations, and if it stops or leaves a fault, every wire but the power
+# grid goes, the clock nets' too, and the router starts again from the global routes. The clock
+# tree's cells, places and sinks stay; only its wires are drawn again, with the same rules. On
+# R23's tile that routed clean in 17 minutes (run R25).
 global_route -end_incremental -congestion_report_file $report_dir/5_3_b0_congestion.rpt
+proc count_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+set drc_report $report_dir/5_3_b0_drc.rpt
+file delete -force $drc_report
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $report_dir/5_3_b0_drc.rpt -verbose 1} result]
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} result]
 set messages [utl::teeStringEnd]
-if {$failed} {
-  if {![regexp {DRT-1231} "$messages $result"]} {
-    utl::error FLW 207 "Routing the ECO failed: $result"
+if {$failed && ![regexp {DRT-1231} "$messages $result"]} {
+  utl::error FLW 207 "Routing the ECO failed: $result"
+}
+set first_faults [count_violations $drc_report]
+if {$failed || $first_faults > 0} {
+  if {$failed} {
+    set reason "a pin lost its access"
+  } else {
+    set reason "$first_faults faults were left"
+  }
+  if {[file exists $drc_report]} {
+    file rename -force $drc_report $report_dir/5_3_b0_drc_first.rpt
   }
   set count 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
   }
-  utl::warn FLW 208 "A pin lost its access, so all $count signal nets but the clock nets are routed again"
-  detailed_route -output_drc $report_dir/5_3_b0_drc.rpt -verbose 1
+  utl::warn FLW 208 "In the first routing $reason, so all $count nets, the clock nets too, are routed again"
+  detailed_route -output_drc $drc_report -verbose 1
 }
 
 # Stop on any routing violation
 # A0 stays as it was, so a B0 database with violations is never written.
-set violations 0
-if {[file exists $report_dir/5_3_b0_drc.rpt]} {
-  set channel [open $report_dir/5_3_b0_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
+set violations [count_violations $drc_report]
 if {$violations > 0} {
   utl::error FLW 209 "The ECO's routing left $violations violations, listed in $report_dir/5_3_b0_drc.rpt"
 }
