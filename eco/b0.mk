@@ -9,7 +9,8 @@ B0_LOGS := $(B0_DIR)/logs
 B0_SDC := constraints/$(LEVEL).flow.b0.sdc
 B0_BLOCK_VIEW_DIR ?= $(BUILD_ROOT)/prop_tile_b0
 B0_CORNERS := slow typical fast
-A0_ROUTED := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
+# A partition's ECO keeps its routing within A0's abstract, so it reads that too
+A0_ROUTED := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(if $(BLOCK_NAMES),,$(BUILD_DIR)/$(LEVEL).lef)
 B0_SESSION := flow/open.tcl $(SETTINGS) $(B0_SDC) $(FLOW_SDC) constraints/$(LEVEL).tcl \
   constraints/margins.tcl constraints/margins_b0.tcl
 B0_BLOCK_VIEWS := $(foreach block,$(BLOCK_NAMES),$(B0_BLOCK_VIEW_DIR)/$(block).lef \
