@@ -356,43 +356,17 @@ dict for {name net} $reroute {
 }
 utl::info FLW 206 "[dict size $reroute] nets to route again"
 
-# Route the changed nets
-# The detailed router can stop with DRT-1231 on an untouched pin beside a new cell (run R23: two SI
-# pins of the tile), or keep faults it cannot clear: routing again every signal net but the clock
-# nets left the same 195 shorts and spacing faults from the 6th to the 64th iteration (run R24),
-# 36 of them between the clock tree's vias and the rails on M1. So
-# the first attempt has 20 iterations, and if it stops or leaves a fault, every wire but the power
-# grid goes, the clock nets' too, and the router starts again from the global routes. The clock
-# tree's cells, places and sinks stay; only its wires are drawn again, with the same rules. On
-# R23's tile that routed clean in 17 minutes (run R25).
+# Route the ECO
+# A partition routes every wire again but the power grid's, its clock nets' too, in one call of
+# the router. On R23's tile, routing only the changed nets stopped with DRT-1231 on two untouched
+# SI pins (run R23). A second call in the same session then left the same 195 faults whether it
+# drew again every signal net but the clock nets (run R24) or every net (run R25), 112 of them
+# on clock nets; the same placement with every wire destroyed before the first call was clean
+# after 7 iterations in 16 minutes (run R25). The clock tree's cells, places and sinks stay, and
+# its wires are drawn again with the same non-default rules. The top routes only the nets of the
+# cells it touched, which routed clean on R21's and R23's tops, and keeps A0's wires elsewhere.
 global_route -end_incremental -congestion_report_file $report_dir/5_3_b0_congestion.rpt
-proc count_violations {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-set drc_report $report_dir/5_3_b0_drc.rpt
-file delete -force $drc_report
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} result]
-set messages [utl::teeStringEnd]
-if {$failed && ![regexp {DRT-1231} "$messages $result"]} {
-  utl::error FLW 207 "Routing the ECO failed: $result"
-}
-set first_faults [count_violations $drc_report]
-if {$failed || $first_faults > 0} {
-  if {$failed} {
-    set reason "a pin lost its access"
-  } else {
-    set reason "$first_faults faults were left"
-  }
-  if {[file exists $drc_report]} {
-    file rename -force $drc_report $report_dir/5_3_b0_drc_first.rpt
-  }
+if {$::env(BLOCK_NAMES) eq ""} {
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -400,9 +374,11 @@ if {$failed || $first_faults > 0} {
       incr count
     }
   }
-  utl::warn FLW 208 "In the first routing $reason, so all $count nets, the clock nets too, are routed again"
-  detailed_route -output_drc $drc_report -verbose 1
+  utl::info FLW 208 "All $count nets but the power grid's, the clock nets too, are routed again"
 }
+set drc_report $report_dir/5_3_b0_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1
 
 # Lift the blockages outside A0's extent
 foreach obstruction $extent_obstructions {
@@ -411,7 +387,12 @@ foreach obstruction $extent_obstructions {
 
 # Stop on any routing violation
 # A0 stays as it was, so a B0 database with violations is never written.
-set violations [count_violations $drc_report]
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
 if {$violations > 0} {
   utl::error FLW 209 "The ECO's routing left $violations violations, listed in $report_dir/5_3_b0_drc.rpt"
 }
