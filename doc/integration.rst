@@ -308,16 +308,28 @@ Maximum transition, clock nets      60 ps    60 ps
 ==================================  =======  =======
 
 The B0 ECO adds, resizes or moves cells on the routed databases of A0. It
-keeps the clock tree, the macros, the pins and the power grid, and it may touch
-at most 8% of the instances of each level. The tile's ECO is made once and must
+keeps the clock tree's cells, places and sinks, the macros, the pins and the
+power grid, and it may touch at most 8% of the instances of each level. It
+first routes only the nets of the cells it touched. Where that attempt stops
+on a pin without access (DRT-1231) or leaves a fault, as on the tile, every
+wire but the power grid's is drawn again from the global routes, the clock
+nets' too, with the same non-default rules. The tile's routing is kept within
+the extent of A0's shapes, so the tile's LEF is the same in both revisions,
+obstructions included. The tile's ECO is made once and must
 hold in all four placements. The B0 views therefore differ from A0 in the
 netlists, parasitics, GDS and tile Liberty, while the pin order and the LEF pins
 stay the same. The B0 mode files source those of A0 and then set the two
 figures again. In a trial on the A0 tile of run R21, the flat ``func`` SDC
 written from the B0 mode file differed from the A0 one in those two lines only.
 
-The B0 views have not yet been built from B0 databases. ``make handoff-b0`` was
-run only on stand-ins that point at the A0 databases of run R21.
+In the release run R26, ``make handoff`` wrote both revisions from the
+release's databases in 519 s, each passing its self-check (19 checks), and
+found B0's tile pin order equal to A0's. The tile's LEF and pin order files of
+A0 and B0 are the same bytes. The tile's flat ``func`` SDCs of the two
+revisions differ in 1,566 lines: the header, the two figures above, and the
+register that many port delays name as ``-reference_pin``. Why the writer chose
+other reference registers in B0 was not read; each file was checked against
+its own netlist.
 
 Typical-only SRAM views
 -----------------------

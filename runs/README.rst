@@ -289,3 +289,25 @@ follows the table.
      - 195
      -
      - `R24 <r23_release.rst>`_
+   * - R25
+     - bef4a79, 2ed9fcf, 15b2591
+     - B0 of R23's A0, by hand
+     - tile routed clean when every wire went before one router call; top ``SIGNOFF FAIL`` on ``macros`` (tile LEF); 195 faults again with a second call in the session
+     - tile +12.1, top +9.2
+     - 0
+     - tile +4.0, top +6.9
+     - 0
+     - 0
+     - tile 3,670.4
+     - `R25 <r25_b0.rst>`_
+   * - R26
+     - 3f007cc
+     - both revisions, from a clean checkout
+     - ``RELEASE=1 make signoff``: all four ``SIGNOFF PASS``; release 1.0
+     - A0 tile +1.8, top +26.5; B0 tile +13.9, top +9.2
+     - 0
+     - A0 tile +2.8, top +13.0; B0 tile +4.5, top +6.9
+     - 0
+     - 0
+     - A0 tile 3,599.3, top 3,058.9; B0 tile 3,670.4, top 3,098.7
+     - `R26 <r25_b0.rst>`_

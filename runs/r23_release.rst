@@ -99,6 +99,10 @@ checked. R24 therefore has no B0 database, no B0 verdict and no B0 hand-off
 views. The A0 tile of R23 is denser than R21's (1,214 hold cells against
 1,002), and the trial on R21's tile routed in one attempt.
 
+R25 (``runs/r25_b0.rst``) found the ECO's placement legal and the faults tied
+to the second call of the router in one session, not to the added cells'
+places.
+
 Not run or not checked
 ----------------------
 

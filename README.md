@@ -19,61 +19,63 @@ pictures` the placed and routed pictures of each level in `doc/images/`.
 
 ## Status
 
-A0, the base stepping, is signed off at commit bec8109 (run R23):
-`RELEASE=1 make signoff` in a fresh clone ended with `SIGNOFF PASS prop_tile:
-28 passed` and `SIGNOFF PASS prop_cluster: 29 passed`, both release runs with
-the die-area goals in, and every A0 check of the project's own passed. The
-figures below come from that run, recorded in `runs/r23_release.rst`.
+Release 1.0 is commit 3f007cc. `RELEASE=1 make signoff` in a fresh clone of
+it, with an empty build folder (run R26), built A0 and B0 of both levels and
+ended with `SIGNOFF PASS` on all four configurations, each a release run:
+`prop_tile: 28 passed`, `prop_cluster: 29 passed`, `prop_tile_b0: 29 passed`
+and `prop_cluster_b0: 30 passed`. Every check of the project's own passed on
+both revisions, and `make handoff` wrote and checked the views of both. The
+figures below come from that run, recorded in `runs/r25_b0.rst`. A0 of R26
+repeats R23 (bec8109) to the last digit, as its inputs had not changed. Later
+commits add only records and documents.
 
-B0, the hold and transition ECO of A0 (10 ps of hold uncertainty, 75 ps of
-data transition), is open, so release 1.0 is not yet declared. A trial of
-`make b0` on the databases of R21 gave `SIGNOFF PASS` on both B0
-configurations, touching 3.11% of the tile's instances and 2.45% of the top's.
-On the A0 tile of R23 the ECO stopped on DRT-1231, and its second attempt left
-195 routing faults (run R24). Routing every signal net again after DRT-1231
-left the same 195. B0 of R23's A0 has therefore no database, so neither B0
-configuration has a release verdict, flat timing of B0 has not run, and `make
-handoff` has made no B0 views. `make signoff` at the current commit fails in
-the same step.
+A0 is the base stepping. B0 is the hold and transition ECO of A0 (10 ps of hold
+uncertainty, 75 ps of data transition), made by `make b0` on A0's routed
+databases. It touched 3.22% of the tile's instances and 2.37% of the top's,
+within 8%. The tile's ECO routes every wire again but the power grid's, within
+the extent of A0's abstract, so the tile keeps its clock tree's cells, places
+and sinks and its LEF (`runs/r25_b0.rst` says why).
 
-The release runs compared their figures with `runs/signoff.csv`, which then
-held those of R21. `signoff` refuses `--record` in a release run, so two
-further runs with `--record` on R23's A0 databases (both `SIGNOFF PASS`)
-renewed the A0 rows from R23. The B0 rows are those of the B0 trial.
+The release runs compare their figures with `runs/signoff.csv`, whose B0 rows
+then held the figures of the B0 trial on R21's databases. `signoff` refuses
+`--record` in a release run, so two runs of their own with `--record` on R26's
+B0 databases, in a clone of the same commit, then renewed the B0 rows
+(`SIGNOFF PASS prop_tile_b0: 28 passed` and `SIGNOFF PASS prop_cluster_b0: 29
+passed`, the record itself not applicable). The A0 rows are R23's, equal to
+R26's.
 
 Other open items: the SRAM macros have only a typical view, so their timing
 carries a 10% derate and every figure that depends on them is an estimate. The
-top's DRC deck is run by `signoff` on a sample of its windows.
-`signoff/pending` is empty.
+top's DRC deck is run by `signoff` on a sample of its windows. The tile's setup
+margin in A0 is +1.8 ps, on a `scan_in` to SI path. `signoff/pending` is empty.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Tile latency, gap-free | at most 275 cycles | 272 | 272 (trial) | R23, B0 trial |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 (trial) | R23, B0 trial |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels (trial) | R23, B0 trial |
-| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R23, and CI |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | as A0 | R23, and CI |
-| Tile setup at SS | WNS 0 | +1.8 ps | +14.8 ps (trial) | R23, B0 trial |
-| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.8 ps | +5.6 ps (trial) | R23, B0 trial |
-| Top setup and hold | 0 ps | +26.5 ps and +13.0 ps | +6.5 ps and +9.0 ps (trial) | R23, B0 trial |
-| Maximum data transition | 100 ps (A0), 75 ps (B0) | met | tile 73.9 ps, top 74.7 ps (trial) | R23, B0 trial |
-| Clock-net slew, every clock pin | 60 ps | tile 47.2 ps, top 46.7 ps, at SS | clock tree frozen | R23 (`scripts/clock_slew.tcl`) |
-| Tile clock pins apart | 10 ps at every corner | 1.1 ps at SS, 2.9 ps at FF | clock tree frozen | R23 (`scripts/flat_timing.tcl`) |
-| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.8 ps, top 25.7 ps | | R23 |
-| Tile register skew at SS | none set | 27.8 ps (55.1 ps in R21) | frozen | R23 |
-| SLVT share | at most 35% | tile 0.3%, top 1.2% | tile 0.37%, top 2.1% (trial) | R23, B0 trial (`scripts/check_targets.tcl`) |
-| B0 instances touched | at most 8% of A0's | | tile 3.11%, top 2.45% (trial) | B0 trial |
-| B0 hold cells | under 10% of cell area | | tile 3.28%, top 2.61% (trial) | B0 trial |
+| Tile latency, gap-free | at most 275 cycles | 272 | 272 | R26 |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 | R26 |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels | R26 |
+| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R26, and CI |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | as A0 | R26, and CI |
+| Tile setup at SS | WNS 0 | +1.8 ps | +13.9 ps | R26 |
+| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.8 ps | +4.5 ps | R26 |
+| Top setup and hold | 0 ps | +26.5 ps and +13.0 ps | +9.2 ps and +6.9 ps | R26 |
+| Maximum data transition | 100 ps (A0), 75 ps (B0) | tile 92.0 ps, top 92.0 ps at SS | tile 71.8 ps, top 73.4 ps at SS | R26 |
+| Clock-net slew, every clock pin | 60 ps | tile 47.2 ps, top 46.7 ps, at SS | tile 34.2 ps, top 28.1 ps, at TT (`signoff`; clock tree frozen) | R26 (`scripts/clock_slew.tcl` for A0) |
+| Tile clock pins apart | 10 ps at every corner | 1.1 ps at SS, 2.9 ps at FF | 3.1 ps at SS, 4.4 ps at FF | R26 (`scripts/flat_timing.tcl`) |
+| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.8 ps, top 25.7 ps | tile 12.3 ps, top 24.5 ps | R26 |
+| Tile register skew at SS | none set | 27.8 ps (55.1 ps in R21) | 27.5 ps | R26 |
+| SLVT share | at most 35% | tile 0.3%, top 1.2% | tile 0.3%, top 1.5% | R26 (`scripts/check_targets.tcl`) |
+| B0 instances touched | at most 8% of A0's | | tile 3.22%, top 2.37% | R26 |
+| B0 hold cells | under 10% of cell area | | tile 3.89%, top 2.32% | R26 |
 | Tile utilization, cells and macros | 54% | 54% as synthesized | | R14 |
 | Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | frozen | R15, R23 |
-| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met (trial) | R23, B0 trial |
+| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R26 |
 | Top channels | at most 12 um | 10.26 um | frozen | R15 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.42%, top 1.89%, together 2.22% (VDD) and 2.25% (VSS) | | R23 (`scripts/ir_total.py`) |
-| Power at the workload | | tile 60.8 mW, block 266.4 mW | block 267.1 mW (trial) | R23, B0 trial |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.42%, top 1.89%, together 2.22% (VDD) and 2.25% (VSS) | tile 0.42%, top 1.89% (`signoff`; not added together) | R26 (`scripts/ir_total.py` for A0) |
+| Power at the workload | | tile 60.8 mW, block 266.4 mW | tile 61.0 mW, block 267.3 mW | R26 |
 
-"Trial" marks the B0 trial: `make b0` and both B0 sign-off runs on copies of
-R21's A0 databases, recorded in `runs/r23_release.rst`. It is not a B0 of the
-A0 above.
+A0 figures are from R26, which repeated R23 to the last digit. B0 figures are from
+R26's release runs on the B0 databases, recorded in `runs/r25_b0.rst`.
 
 Setup figures are at SS, 0.63 V, 100 C with 30 ps of setup uncertainty and 5%
 OCV derates, from `signoff`'s own extraction.
@@ -160,8 +162,9 @@ beside the cluster's B0 ECO, and on `signoff/prop_cluster_b0.toml`. `RELEASE=1`
 makes each of them a release run (`--release`), which compares the figures with
 `runs/signoff.csv`, and `RECORD=1` renews that file instead. The checks of the
 project's own below cover what the command does not, and the last step writes
-the hand-off views. From a clean checkout its A0 part took 88 minutes on 15
-cores (run R23), and each level's B0 ECO takes 25 to 40 minutes more.
+the hand-off views. From a clean checkout the whole run, A0 and B0, took 160
+minutes on 15 cores (run R26, which shared the machine with a CI run and two
+`signoff` runs for part of that time); A0 alone took 88 minutes (run R23).
 
 | Script | Check |
 |---|---|
