@@ -135,8 +135,12 @@ step cluster_floorplan_check floorplan_check cluster_floorplan_check prop_cluste
   $build/prop_cluster/2_floorplan.odb $build/prop_cluster/4_2_scan.odb
 step target_checks env TILE_PLACED=$build/prop_tile/4_place.odb TILE_FINAL=$build/prop_tile/4_place.odb \
   TOP_PLACED=$build/prop_cluster/4_place.odb bash tests/run_target_checks.sh
+# The frozen check needs a wire on every clock net, which the placed tile lacks, so the other frozen
+# cases start from the A0 database with clock wires that the first case writes.
+step frozen_moved_clock_wire_rejects env TILE_FINAL=$build/prop_tile/4_place.odb \
+  bash tests/cases/frozen_moved_clock_wire/run_case.sh
 for case in frozen_moved_macro frozen_cut_strap; do
-  step ${case}_rejects env TILE_FINAL=$build/prop_tile/4_place.odb bash tests/cases/$case/run_case.sh
+  step ${case}_rejects env TILE_FINAL=$out/frozen_moved_clock_wire/a0.odb bash tests/cases/$case/run_case.sh
 done
 
 # Collect the mechanisms and the benches
