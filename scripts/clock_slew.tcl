@@ -14,6 +14,8 @@ set build_dir [setting BUILD_DIR build/$level]
 set netlist [setting NETLIST $build_dir/6_final.v]
 set spef [setting SPEF $build_dir/6_final.spef]
 set sdc_dir [setting SDC_DIR $root/constraints]
+set revision [setting REVISION a0]
+set sdc_suffix [expr {$revision eq "a0" ? "" : ".$revision"}]
 set block_view_dir [setting BLOCK_VIEW_DIR build/prop_tile]
 set report_dir [setting REPORT_DIR build/work/timing/$level]
 set corners [setting CORNERS "slow typical fast"]
@@ -24,7 +26,7 @@ set threads [setting NUM_THREADS 4]
 # Check the inputs
 set inputs [list $netlist $spef]
 foreach mode $modes {
-  lappend inputs $sdc_dir/$level.$mode.sdc
+  lappend inputs $sdc_dir/$level.$mode$sdc_suffix.sdc
 }
 if {$level eq "prop_cluster"} {
   foreach corner $corners {
@@ -102,7 +104,7 @@ if {![info exists ::env(CLOCK_SLEW_SESSION)]} {
 }
 
 lassign $::env(CLOCK_SLEW_SESSION) corner mode
-set sdc $sdc_dir/$level.$mode.sdc
+set sdc $sdc_dir/$level.$mode$sdc_suffix.sdc
 file mkdir $report_dir
 
 if {[catch {

@@ -70,6 +70,13 @@ collect_signoff() {
     status=1
   fi
 }
+# Record a step that cannot run because this run did not make its inputs
+not_run() {
+  local name=$1 reason=$2
+  echo "== $name: not run, $reason"
+  results+=("FAIL $name: not run, $reason")
+  status=1
+}
 summarize() {
   echo
   printf '%s\n' "${results[@]}"
@@ -162,12 +169,36 @@ if [ $tile_b0_built -eq 0 ]; then
   done
 fi
 
+# Run the clock slew, scan and reset checks on B0
+# A level whose ECO this run did not make fails them, because a stale B0 netlist from an earlier run
+# could pass.
+for level in prop_tile prop_cluster; do
+  if [ $tile_b0_built -ne 0 ] || { [ $level = prop_cluster ] && [ $cluster_b0_built -ne 0 ]; }; then
+    for check in clock_slew scan_flush four_state; do
+      not_run "${level}_b0_$check" "the B0 ECO of $level was not made"
+    done
+    continue
+  fi
+  step "${level}_b0_clock_slew" env LEVEL=$level REVISION=b0 BUILD_DIR=$build/${level}_b0 \
+    BLOCK_VIEW_DIR=$build/prop_tile_b0 REPORT_DIR=$build/signoff/own/clock_slew_${level}_b0 \
+    sta -no_init -exit scripts/clock_slew.tcl
+  step "${level}_b0_scan_flush" env LEVEL=$level NETLIST=$build/${level}_b0/6_final.v \
+    TILE_NETLIST=$build/prop_tile_b0/6_final.v WORK=$build/signoff/work/scan_${level}_b0 bash scripts/scan_flush.sh
+  step "${level}_b0_four_state" env LEVEL=$level NETLIST=$build/${level}_b0/6_final.v \
+    TILE_NETLIST=$build/prop_tile_b0/6_final.v WORK=$build/signoff/work/four_state_${level}_b0 bash scripts/four_state.sh
+done
+
 # Collect the cluster's sign-off runs
 collect_signoff cluster_signoff
 [ $cluster_b0_built -eq 0 ] && collect_signoff cluster_b0_signoff
 
 # The IR total reads both levels' sign-off reports
 step ir_total python3 scripts/ir_total.py --tile $build/signoff/prop_tile --top $build/signoff/prop_cluster
+if [ $cluster_b0_built -eq 0 ]; then
+  step ir_total_b0 python3 scripts/ir_total.py --tile $build/signoff/prop_tile_b0 --top $build/signoff/prop_cluster_b0
+else
+  not_run ir_total_b0 "the B0 sign-off runs were not made"
+fi
 
 # Write the hand-off views of both revisions
 if [ $cluster_b0_built -eq 0 ]; then
