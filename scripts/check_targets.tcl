@@ -97,6 +97,21 @@ if {[llength $utilization_range] == 2} {
   puts "info utilization/layout: $counted, no target at this level"
 }
 
+# Report utilization by the floorplan's rule, with the hardened tiles and their area left out
+# The top's own cells and macros then count over the core that the tiles leave, so the figure
+# compares with the tile's 54%. In the tile no macro is a tile and the figure is the one above.
+set tile_area 0.0
+foreach tile $tiles {
+  set master [$tile getMaster]
+  set tile_area [expr {$tile_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set own_macro_area [expr {$macro_area - $tile_area}]
+set free_core_area [expr {$core_area - $tile_area}]
+set own_utilization [expr {$free_core_area > 0 ? 100.0 * ($cell_area + $own_macro_area) / $free_core_area : 0.0}]
+set left_out [expr {[llength $tiles] ? [format ", %d tiles of %.1f um2 left out" [llength $tiles] $tile_area] : ""}]
+puts [format "info utilization/cells_and_macros: %.1f um2 of standard cells and %.1f um2 of %d macros in %.1f um2 of core%s, %.1f%%" \
+  $cell_area $own_macro_area [expr {$macro_count - [llength $tiles]}] $free_core_area $left_out $own_utilization]
+
 # Check the SLVT share of the standard cells
 set slvt_max 35.0
 if {$cell_count == 0} {
