@@ -40,7 +40,15 @@ foreach inst [$block getInsts] {
 }
 
 # Record the state before the ECO
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
 remove_fillers
+set a0_pins [dict create]
+foreach net [$block getNets] {
+  dict set a0_pins [$net getName] [net_pins $net]
+}
 set before [snapshot]
 set before_figures [dict create]
 dict for {name entry} $before {
@@ -89,62 +97,100 @@ set b0_setup_room_ps 20
 set_dont_use [concat $repair_dont_use SDF*]
 
 # Keep a partition's routing within the extent of A0
-# The partition's abstract blocks each layer over the extent of its shapes, so a wire outside it
-# would change the abstract that the top was routed against. The full routing of run R25 put M2
-# and M3 wires of the tile up to 114.399 um, above the 114.233 um of A0's abstract, and the top's
-# sign-off then found the B0 tile's LEF other than the one in the top's database. The strips of
-# the die outside the obstructions of A0's abstract are therefore blocked on every routing layer
-# until the ECO is routed.
-set extent_obstructions {}
-if {$::env(BLOCK_NAMES) eq ""} {
-  set dbu [$block getDbUnitsPerMicron]
-  set lef $a0_dir/$::env(LEVEL).lef
-  set channel [open $lef]
-  set text [read $channel]
-  close $channel
-  if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $text -> obstructions]} {
-    utl::error FLW 215 "$lef has no obstructions to take the extent from"
-  }
-  set extent {}
-  foreach {-> x0 y0 x1 y1} [regexp -all -inline {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $obstructions] {
-    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-    if {$extent eq ""} {
-      set extent $box
-    } else {
-      set extent [list [expr {min([lindex $extent 0], [lindex $box 0])}] [expr {min([lindex $extent 1], [lindex $box 1])}] \
-        [expr {max([lindex $extent 2], [lindex $box 2])}] [expr {max([lindex $extent 3], [lindex $box 3])}]]
-    }
-  }
-  if {$extent eq ""} {
-    utl::error FLW 215 "$lef has no obstruction rectangle to take the extent from"
-  }
-  lassign $extent ex0 ey0 ex1 ey1
-  set die [$block getDieArea]
-  set strips [list \
-    [list [$die xMin] $ey1 [$die xMax] [$die yMax]] \
-    [list [$die xMin] [$die yMin] [$die xMax] $ey0] \
-    [list [$die xMin] [$die yMin] $ex0 [$die yMax]] \
-    [list $ex1 [$die yMin] [$die xMax] [$die yMax]]]
-  foreach strip $strips {
-    lassign $strip x0 y0 x1 y1
-    if {$x1 <= $x0 || $y1 <= $y0} {
-      continue
-    }
-    foreach layer [[ord::get_db_tech] getLayers] {
-      if {[$layer getType] eq "ROUTING"} {
-        lappend extent_obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-      }
-    }
-    utl::info FLW 214 [format "Routing blocked outside A0's extent from (%.3f, %.3f) to (%.3f, %.3f) um" \
-      [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
-  }
-}
+source [file join [file dirname [info script]] b0_extent.tcl]
+source [file join [file dirname [info script]] b0_wires.tcl]
+set extent_obstructions [block_outside_a0_extent $block $a0_dir/$::env(LEVEL).lef]
 
 # Follow the changes in the global routes
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
 
-# Repair slew on the data nets
+# Give the drivers of slow data nets a larger size first
+# An upsized driver touches one instance and adds no cell beside the dense macros, where a buffer
+# adds a cell and splits the net. The first size that brings the net and the driver's input nets
+# under the target is kept, and a driver that no size mends keeps its cell for repair_design.
+proc drive_size {master} {
+  if {![regexp {^(.*)x(\d*)(?:p(\d+))?f?_ASAP7_75t_(R|L|SL)$} $master -> base whole fraction flavour]} {
+    return ""
+  }
+  set size [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : double("0.$fraction"))}]
+  return [list $base $size $flavour]
+}
+proc is_repair_dont_use {master} {
+  global repair_dont_use
+  foreach pattern $repair_dont_use {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc upsize_slow_drivers {target} {
+  set upsized 0
+  set tried 0
+  set kept_cells 0
+  set drivers [slew_drivers $target]
+  dict for {name load} $drivers {
+    set instance [sta::find_instance $name]
+    set inst [sta::sta_to_db_inst $instance]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      incr kept_cells
+      continue
+    }
+    set output_nets {}
+    set input_nets {}
+    foreach pin [get_pins -of_objects $instance] {
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} {
+        continue
+      }
+      if {[get_property $pin direction] eq "output"} {
+        lappend output_nets $net
+      } else {
+        lappend input_nets $net
+      }
+    }
+    set sizes [dict create]
+    set parsed [drive_size $master]
+    if {$parsed eq ""} {
+      continue
+    }
+    lassign $parsed base size flavour
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+      set other [drive_size [get_name $cell]]
+      if {$other ne "" && [lindex $other 0] eq $base && [lindex $other 1] > $size && ![is_repair_dont_use [get_name $cell]]} {
+        dict set sizes [get_name $cell] [lindex $other 1]
+      }
+    }
+    incr tried
+    set kept ""
+    foreach {cell size} [lsort -real -index 1 -stride 2 $sizes] {
+      replace_cell $instance [lindex [get_lib_cells */$cell] 0]
+      set worst 0.0
+      foreach net [concat $output_nets $input_nets] {
+        set worst [expr {max($worst, [net_slew $net])}]
+      }
+      if {$worst <= $target} {
+        set kept $cell
+        break
+      }
+    }
+    if {$kept eq ""} {
+      replace_cell $instance [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr upsized
+    }
+  }
+  utl::info FLW 216 "[dict size $drivers] drivers of nets over $target ps: $upsized of $tried upsized,\
+    $kept_cells registers and macros kept"
+  return $upsized
+}
+set_max_transition $slew_target_ps [current_design]
+upsize_slow_drivers $slew_target_ps
+set after_upsize [snapshot]
+
+# Buffer the nets that upsizing left over the target
 set_max_transition $slew_target_ps [current_design]
 repair_design
 set after_design [snapshot]
@@ -268,7 +314,29 @@ set changed_cells [lmap name $changed {sta::find_instance $name}]
 if {[llength $changed_cells]} {
   set_placement_padding -instances $changed_cells -left 1 -right 1
 }
+
+# Keep the ECO's cells off the sites under clock wires on the pin layers
+# A clock wire on M1 or M2, or a via down to M1, over a new cell takes the tracks that the cell's
+# pins need, and every clock wire stays as A0 drew it. The keep-outs reach one site further on
+# each side and are lifted once the cells stand.
+set clock_nets [clock_net_names]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set clock_keepouts {}
+dict for {name -} $clock_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach box [pin_layer_boxes [$net getWire]] {
+    lassign $box x0 y0 x1 y1
+    lappend clock_keepouts [odb::dbBlockage_create $block [expr {$x0 - $site_width}] $y0 [expr {$x1 + $site_width}] $y1]
+  }
+}
+utl::info FLW 244 "[llength $clock_keepouts] keep-outs under the wires of [dict size $clock_nets] clock nets"
 detailed_placement
+foreach blockage $clock_keepouts {
+  odb::dbBlockage_destroy $blockage
+}
 if {[llength $changed_cells]} {
   set_placement_padding -instances $changed_cells -left 0 -right 0
 }
@@ -297,6 +365,9 @@ dict for {name entry} $after {
     } else {
       continue
     }
+  }
+  if {[string match resized* $action] && [lindex [dict get $after_upsize $name] 0] ne $master_before} {
+    set action [regsub resized $action "upsized for slew"]
   }
   if {$action eq "added"} {
     if {[dict exists $after_design $name]} {
@@ -330,7 +401,7 @@ close $channel
 set share [expr {100.0 * [llength $touched] / $a0_count}]
 utl::info FLW 204 [format "%d instances touched, %.2f%% of %d" [llength $touched] $share $a0_count]
 
-# Drop the wires of every net on a touched instance
+# Drop the wires of every net on a touched instance or with other pins than in A0
 # A clock net among them would break the frozen tree, so the ECO stops there.
 set reroute [dict create]
 foreach entry $touched {
@@ -343,69 +414,106 @@ foreach entry $touched {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK"} {
-      utl::error FLW 205 "The ECO touched [lindex $entry 0] on clock net [$net getName]"
-    }
     dict set reroute [$net getName] $net
   }
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $a0_pins $name] || [dict get $a0_pins $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+
+# Route again the untouched nets whose wires cross an ECO cell on the pin layers
+# Their M1 and M2 wires, or vias down to M1, stand over the new, resized or moved cell and take
+# the tracks that its pins need. Each such net is listed with the cell it crosses.
+set footprints [dict create]
+set bin 2000
+foreach entry $touched {
+  set inst [$block findInst [lindex $entry 0]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set footprint [list [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]]
+  for {set x [expr {[lindex $footprint 0] / $bin}]} {$x <= [lindex $footprint 2] / $bin} {incr x} {
+    for {set y [expr {[lindex $footprint 1] / $bin}]} {$y <= [lindex $footprint 3] / $bin} {incr y} {
+      dict lappend footprints $x,$y [list [$inst getName] {*}$footprint]
+    }
+  }
+}
+proc crossed_cell {boxes} {
+  global footprints bin
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        if {![dict exists $footprints $x,$y]} {
+          continue
+        }
+        foreach footprint [dict get $footprints $x,$y] {
+          lassign $footprint name fx0 fy0 fx1 fy1
+          if {$x1 > $fx0 && $x0 < $fx1 && $y1 > $fy0 && $y0 < $fy1} {
+            return $name
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+set crossing {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $reroute $name]} {
+    continue
+  }
+  set cell [crossed_cell [pin_layer_boxes [$net getWire]]]
+  if {$cell eq ""} {
+    continue
+  }
+  if {[dict exists $clock_nets $name]} {
+    utl::error FLW 245 "Clock net $name crosses the ECO's cell $cell on the pin layers"
+  }
+  dict set reroute $name $net
+  lappend crossing [list $name $cell]
+}
+set channel [open $report_dir/5_3_b0_crossing.rpt w]
+puts $channel "# Untouched nets routed again because their M1 or M2 wires cross an ECO cell"
+puts $channel "net cell"
+foreach entry $crossing {
+  puts $channel [join $entry " "]
+}
+close $channel
+utl::info FLW 246 "[llength $crossing] untouched nets cross an ECO cell on the pin layers and are routed again"
+
 dict for {name net} $reroute {
+  if {[dict exists $clock_nets $name]} {
+    utl::error FLW 205 "The ECO changed clock net $name"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 206 "[dict size $reroute] nets to route again"
-
-# Route the ECO
-# A partition routes every wire again but the power grid's, its clock nets' too, in one call of
-# the router. On R23's tile, routing only the changed nets stopped with DRT-1231 on two untouched
-# SI pins (run R23). A second call in the same session then left the same 195 faults whether it
-# drew again every signal net but the clock nets (run R24) or every net (run R25), 112 of them
-# on clock nets; the same placement with every wire destroyed before the first call was clean
-# after 7 iterations in 16 minutes (run R25). The clock tree's cells, places and sinks stay, and
-# its wires are drawn again with the same non-default rules. The top routes only the nets of the
-# cells it touched, which routed clean on R21's and R23's tops, and keeps A0's wires elsewhere.
-global_route -end_incremental -congestion_report_file $report_dir/5_3_b0_congestion.rpt
-if {$::env(BLOCK_NAMES) eq ""} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
+set channel [open $build_dir/objects/b0_reroute.tcl w]
+puts $channel [list set reroute [lsort [dict keys $reroute]]]
+close $channel
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    incr routed_nets
   }
-  utl::info FLW 208 "All $count nets but the power grid's, the clock nets too, are routed again"
 }
-set drc_report $report_dir/5_3_b0_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+utl::info FLW 206 [format "%d of %d nets to route again (%.2f%%)" [dict size $reroute] $routed_nets \
+  [expr {100.0 * [dict size $reroute] / $routed_nets}]]
 
-# Lift the blockages outside A0's extent
+# Give the changed nets their global routes
+# The router runs in a session of its own, which reads these guides from the database.
+global_route -end_incremental -congestion_report_file $report_dir/5_3_b0_congestion.rpt
 foreach obstruction $extent_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
-
-# Stop on any routing violation
-# A0 stays as it was, so a B0 database with violations is never written.
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-if {$violations > 0} {
-  utl::error FLW 209 "The ECO's routing left $violations violations, listed in $report_dir/5_3_b0_drc.rpt"
-}
-
-# Fill the rows again
-set fillers {}
-foreach cell $fill_cells {
-  foreach flavour {R L SL} {
-    lappend fillers [regsub {_R$} $cell _$flavour]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose -report_file_name $report_dir/check_b0_eco.rpt
-
-write_db $build_dir/objects/5_3_b0_routed.odb
+write_db $build_dir/objects/5_3_b0_placed.odb

@@ -5,12 +5,50 @@ read_db $build_dir/objects/5_3_b0_routed.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/objects/5_3_b0_routed.spef
-}
 set block [ord::get_db_block]
 source $build_dir/objects/b0_touched.tcl
 source $build_dir/objects/b0_a0_cells.tcl
+source $build_dir/objects/b0_reroute.tcl
+source [file join [file dirname [info script]] figures.tcl]
+
+# Read the routed nets by placement estimates, as repair saw them
+estimate_parasitics -placement
+set estimated [dict create]
+foreach name $reroute {
+  set net [get_nets -quiet $name]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    dict set estimated $name [net_slew $net]
+  }
+}
+
+# Annotate the extraction of the routed ECO
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/objects/5_3_b0_routed.spef
+}
+
+# Measure the spread between estimate and extraction on the routed nets
+# The slew targets of repair leave this spread below the 75 ps limit.
+set spreads {}
+set channel [open $report_dir/5_3_b0_slew_spread.rpt w]
+puts $channel "net estimated_ps extracted_ps spread_ps"
+dict for {name slew} $estimated {
+  set extracted [net_slew [get_nets $name]]
+  lappend spreads [list $name [expr {$extracted - $slew}] $slew $extracted]
+}
+set spreads [lsort -real -decreasing -index 1 $spreads]
+foreach entry $spreads {
+  lassign $entry name spread slew extracted
+  puts $channel [format "%s %.1f %.1f %.1f" $name $slew $extracted $spread]
+}
+close $channel
+if {[llength $spreads] == 0} {
+  utl::error FLW 234 "No routed net to measure the slew spread on"
+}
+set values [lsort -real [lmap entry $spreads {lindex $entry 1}]]
+set count [llength $values]
+utl::info FLW 235 [format "Slew spread on %d routed nets, extraction less estimate: median %.1f ps, 99th percentile %.1f ps, worst %.1f ps (%s), %d nets over 0" \
+  $count [lindex $values [expr {$count / 2}]] [lindex $values [expr {int(0.99 * ($count - 1))}]] \
+  [lindex $values end] [lindex $spreads 0 0] [llength [lmap value $values {if {$value > 0} {set value} else continue}]]]
 set swap_slew_ps 72
 set swap_hold_guard_ps 8
 set swap_setup_ps 6
@@ -47,25 +85,6 @@ proc swap_faster {instance} {
   }
   replace_cell $instance $twin
   return [get_name $twin]
-}
-
-# List the drivers of data nets over a slew limit
-proc slew_drivers {limit} {
-  set_max_transition $limit [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set drivers [dict create]
-  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq "" || [sta::is_clock $pin]} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [$driver instance]] $name
-    }
-  }
-  return $drivers
 }
 
 # Swap the drivers of nets that the extraction reads near the slew limit

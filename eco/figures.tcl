@@ -35,3 +35,41 @@ proc figures {name} {
   }
   return [list $hold $slew]
 }
+
+# List the drivers of data nets over a slew limit
+proc slew_drivers {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      utl::error FLW 217 "The slew report names $name, which is neither a pin nor a port"
+    }
+    if {$net eq ""} {
+      utl::error FLW 217 "The slew report names $name, whose net was not found"
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [$driver instance]] $name
+    }
+  }
+  return $drivers
+}
+
+# Take the worst slew over the pins of a net
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}

@@ -1,0 +1,112 @@
+# B0 routing of the changed nets
+
+source [file join [file dirname [info script]] .. flow open.tcl]
+read_db $build_dir/objects/5_3_b0_placed.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+source $build_dir/objects/b0_reroute.tcl
+source [file join [file dirname [info script]] b0_extent.tcl]
+source [file join [file dirname [info script]] b0_wires.tcl]
+set extent_obstructions [block_outside_a0_extent $block $::env(A0_DIR)/$::env(LEVEL).lef]
+
+# Hold every net that the ECO did not change as special wiring
+# The router rips up and moves the wires of neighbours, clock trunks included, whatever their
+# wire type, but it never edits special nets. Each held net gets a copy of its shapes as special
+# wires, which the router sees as fixed shapes of that net, and its own wire is detached from it
+# until routing ends, because the router drops the wires of every net that it does not write.
+# Segments end exactly at their rectangles. Their global routes are dropped, because the
+# router checks every guide against the pins of a routed net, and so are their pins' access points,
+# because the router keeps them from A0 for pins that it does not route and then cannot write them
+# back (DRT-0300, or a crash).
+set changed [dict create]
+foreach name $reroute {
+  dict set changed $name 1
+}
+set held {}
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape -> via x y
+      odb::dbSBox_create $swire $via $x $y COREWIRE
+    } else {
+      lassign $shape -> layer x0 y0 x1 y1
+      set horizontal [expr {($x1 - $x0) > ($y1 - $y0)
+        || (($x1 - $x0) == ($y1 - $y0) && [$layer getDirection] eq "HORIZONTAL")}]
+      set direction [expr {$horizontal ? 1 : 2}]
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE $direction
+    }
+    incr held_shapes
+  }
+  $net setSpecial
+  $net clearGuides
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  set wire [$net getWire]
+  $wire detach
+  lappend held [list $net $wire]
+}
+utl::info FLW 242 "[llength $held] nets held with $held_shapes shapes, [llength $reroute] nets to route"
+
+# Route the changed nets in one call
+# On R26's databases the tile was clean after 5 iterations and the top after 3. A fault that the
+# held wires leave no room to mend stays through every later iteration, so 20 are enough.
+set drc_report $report_dir/5_3_b0_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 20
+
+# Give the held nets back their own wires
+foreach entry $held {
+  lassign $entry net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 247 "The router drew a wire on held net [$net getName]"
+  }
+  $wire attach $net
+}
+foreach obstruction $extent_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Stop on any routing violation or unrouted net
+# A0 stays as it was, so a B0 database with violations is never written.
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+if {$violations > 0} {
+  utl::error FLW 209 "The ECO's routing left $violations violations, listed in $drc_report"
+}
+set unrouted {}
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 243 "[llength $unrouted] changed nets have no wire: [lrange $unrouted 0 9]"
+}
+
+# Fill the rows again
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavour {R L SL} {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_b0_eco.rpt
+
+write_db $build_dir/objects/5_3_b0_routed.odb
