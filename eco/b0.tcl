@@ -87,7 +87,7 @@ utl::info FLW 201 "Released $released keep-outs for the ECO's cells"
 # margin covers only the rerouted nets, which repair sees by placement estimates. The tile is mended
 # to 6 ps over the hold uncertainty, because flat timing at the top reads hold inside a block 4 to
 # 6 ps worse than the block alone. Sign-off read setup on the A0 tile 3.8 ps worse than the flow.
-set slew_target_ps [dict get {prop_tile 68 prop_cluster 65} $::env(LEVEL)]
+set slew_target_ps [dict get {prop_tile 68 prop_cluster 60} $::env(LEVEL)]
 set b0_hold_margin_ps [dict get {prop_tile 6 prop_cluster 4} $::env(LEVEL)]
 set b0_setup_margin_ps 10
 set b0_setup_room_ps 20

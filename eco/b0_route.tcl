@@ -5,6 +5,21 @@ read_db $build_dir/objects/5_3_b0_placed.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source $build_dir/objects/b0_reroute.tcl
+
+# Take the held nets that the check of a first routing released
+# Their wires are drawn again with the changed nets, from A0's global routes.
+set release_file $build_dir/objects/b0_release.tcl
+if {[file exists $release_file]} {
+  source $release_file
+  foreach entry $release {
+    lappend reroute [lindex $entry 0]
+    set net [$block findNet [lindex $entry 0]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 248 "[llength $release] held nets released by the check of the first routing"
+}
 source [file join [file dirname [info script]] b0_extent.tcl]
 source [file join [file dirname [info script]] b0_wires.tcl]
 set extent_obstructions [block_outside_a0_extent $block $::env(A0_DIR)/$::env(LEVEL).lef]
