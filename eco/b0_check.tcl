@@ -7,43 +7,83 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] b0_wires.tcl]
-source $build_dir/objects/b0_reroute.tcl
+source $build_dir/objects/b0_last_routed.tcl
 set release_file $build_dir/objects/b0_release.tcl
-set final [expr {[file exists $release_file] && [info exists ::env(B0_CHECK_FINAL)] && $::env(B0_CHECK_FINAL) eq "1"}]
+set final [expr {[info exists ::env(B0_CHECK_FINAL)] && $::env(B0_CHECK_FINAL) eq "1"}]
 
-# Check the whole level with every wire as a regular wire
+# Check every window that holds a routed wire, with every wire as a regular wire
 # The router sees the held wires as fixed special wiring, and on R26's tile it passed 18 corner
 # spacing and end-of-line faults between held and routed wires that sign-off found (run R27).
 # The same checker flags some hundreds of shapes on A0's clean routing, and on the ECO's tile it
 # flagged a corner between two routed nets that sign-off passed. Only faults between a routed and
-# a held net are therefore taken, which the router alone could not see.
-set report $report_dir/5_3_b0_check_drc.rpt
-file delete -force $report
-drt::check_drc -output_file $report
-if {![file exists $report]} {
-  utl::error FLW 250 "The design rule check wrote no report"
-}
-set channel [open $report]
-set text [read $channel]
-close $channel
-set routed [dict create]
-foreach name $reroute {
-  dict set routed $name 1
-}
-if {[file exists $release_file]} {
-  source $release_file
-  foreach entry $release {
-    dict set routed [lindex $entry 0] 1
+# a held net are therefore taken, which the router alone could not see. The whole tile took 24 GB
+# in one check, so the level is checked in windows of 40 um that overlap by 2 um, and a fault
+# that two windows report is counted once.
+set window 40000
+set overlap 2000
+set die [$block getDieArea]
+set marked [dict create]
+foreach name $last_routed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
   }
-} else {
-  set release {}
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape -> via x0 y0
+      set x1 $x0
+      set y1 $y0
+    } else {
+      lassign $shape -> layer x0 y0 x1 y1
+    }
+    for {set x [expr {($x0 - [$die xMin]) / $window}]} {$x <= ($x1 - [$die xMin]) / $window} {incr x} {
+      for {set y [expr {($y0 - [$die yMin]) / $window}]} {$y <= ($y1 - [$die yMin]) / $window} {incr y} {
+        dict set marked $x,$y 1
+      }
+    }
+  }
+}
+set report $report_dir/5_3_b0_check_drc.rpt
+set text ""
+set windows 0
+foreach key [lsort [dict keys $marked]] {
+  lassign [split $key ,] x y
+  set x0 [expr {max([$die xMin], [$die xMin] + $x * $window - $overlap)}]
+  set y0 [expr {max([$die yMin], [$die yMin] + $y * $window - $overlap)}]
+  set x1 [expr {min([$die xMax], [$die xMin] + ($x + 1) * $window + $overlap)}]
+  set y1 [expr {min([$die yMax], [$die yMin] + ($y + 1) * $window + $overlap)}]
+  set part $report.$x.$y
+  file delete -force $part
+  drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $part
+  if {![file exists $part]} {
+    utl::error FLW 250 "The design rule check of window ($x0 $y0 $x1 $y1) wrote no report"
+  }
+  set channel [open $part]
+  append text [read $channel]
+  close $channel
+  file delete $part
+  incr windows
+}
+set channel [open $report w]
+puts -nonewline $channel $text
+close $channel
+utl::info FLW 256 "$windows windows of [dict size $marked] checked around the nets of the last routing"
+set routed [dict create]
+foreach name $last_routed {
+  dict set routed $name 1
 }
 
 # Sort the faults between two nets
 set faults 0
 set pairs 0
 set held [dict create]
+set fault_pairs {}
+set seen [dict create]
 foreach {-> type sources box layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n[^\n]*?bbox = (\([^\n]*\)) on Layer (\S+)} $text] {
+  if {[dict exists $seen "$type $sources $box $layer"]} {
+    continue
+  }
+  dict set seen "$type $sources $box $layer" 1
   incr faults
   set nets {}
   foreach source $sources {
@@ -66,7 +106,8 @@ foreach {-> type sources box layer} [regexp -all -inline {violation type: ([^\n]
   incr pairs
   foreach name $nets {
     if {![dict exists $routed $name]} {
-      dict set held $name "$type on $layer with [lindex $new 0] at $box"
+      dict set held $name 1
+      lappend fault_pairs [list $name [lindex $new 0] "$type on $layer with [lindex $new 0] at $box"]
     }
   }
 }
@@ -75,25 +116,27 @@ if {$faults == 0 && [regexp {violation type} $text]} {
 }
 utl::info FLW 252 "$faults faults in all, $pairs between a routed and a held net, [dict size $held] held nets among them"
 
-# Stop after the second routing, or release the held nets for it
-if {$final} {
-  if {$pairs > 0} {
-    utl::error FLW 253 "$pairs faults between a routed and a held net are left after the second routing, listed in $report"
-  }
-  exit
+# Stop after the last round, or name the nets of each fault for the next one
+# A held clock net keeps its wires, so only the routed net of its fault is routed again.
+if {$final && $pairs > 0} {
+  utl::error FLW 253 "$pairs faults between a routed and a held net are left after the last routing, listed in $report"
 }
 set clock_names [clock_net_names]
-set clock_nets {}
-dict for {name reason} $held {
-  if {[dict exists $clock_names $name]} {
-    lappend clock_nets $name
+set release {}
+foreach entry $fault_pairs {
+  lassign $entry name partner reason
+  if {![dict exists $clock_names $name]} {
+    lappend release [list $name $reason]
   }
-}
-if {[llength $clock_nets]} {
-  utl::error FLW 254 "Faults with the clock nets [lrange $clock_nets 0 9], whose wires must stay, are listed in $report"
+  lappend release [list $partner "routed again for its fault with $name"]
 }
 set channel [open $release_file.new w]
-puts $channel [list set release [lmap {name reason} $held {list $name $reason}]]
+puts $channel [list set release $release]
 close $channel
 file rename -force $release_file.new $release_file
-utl::info FLW 255 "[dict size $held] held nets released for the second routing, listed in $release_file"
+set channel [open $report_dir/5_3_b0_released.rpt a]
+foreach entry $release {
+  puts $channel [join $entry " : "]
+}
+close $channel
+utl::info FLW 255 "[dict size $held] held nets in faults, [llength $release] nets named for the next round in $release_file"

@@ -1,24 +1,30 @@
 # B0 routing of the changed nets
 
 source [file join [file dirname [info script]] .. flow open.tcl]
-read_db $build_dir/objects/5_3_b0_placed.odb
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-source $build_dir/objects/b0_reroute.tcl
 
-# Take the held nets that the check of a first routing released
-# Their wires are drawn again with the changed nets, from A0's global routes.
+# Start from the placed ECO, or from the last routing when a check released nets
+# A later round routes again only the nets of the faults that the check found, both the held and
+# the routed one, and holds every other wire, those of the earlier rounds included.
 set release_file $build_dir/objects/b0_release.tcl
+set release {}
 if {[file exists $release_file]} {
   source $release_file
-  foreach entry $release {
-    lappend reroute [lindex $entry 0]
-    set net [$block findNet [lindex $entry 0]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+}
+if {[llength $release]} {
+  read_db $build_dir/objects/5_3_b0_routed.odb
+  set reroute [lsort -unique [lmap entry $release {lindex $entry 0}]]
+  utl::info FLW 248 "[llength $reroute] nets of the check's faults are routed again"
+} else {
+  read_db $build_dir/objects/5_3_b0_placed.odb
+  source $build_dir/objects/b0_reroute.tcl
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  utl::info FLW 248 "[llength $release] held nets released by the check of the first routing"
 }
 source [file join [file dirname [info script]] b0_extent.tcl]
 source [file join [file dirname [info script]] b0_wires.tcl]
@@ -29,16 +35,17 @@ set extent_obstructions [block_outside_a0_extent $block $::env(A0_DIR)/$::env(LE
 # wire type, but it never edits special nets. Each held net gets a copy of its shapes as special
 # wires, which the router sees as fixed shapes of that net, and its own wire is detached from it
 # until routing ends, because the router drops the wires of every net that it does not write.
-# Segments end exactly at their rectangles. Their global routes are dropped, because the
-# router checks every guide against the pins of a routed net, and so are their pins' access points,
-# because the router keeps them from A0 for pins that it does not route and then cannot write them
-# back (DRT-0300, or a crash).
+# Segments end exactly at their rectangles. Their global routes are set aside until routing ends,
+# because the router checks every guide against the pins of a routed net. Their pins' access
+# points are dropped, because the router keeps them from A0 for pins that it does not route and
+# then cannot write them back (DRT-0300, or a crash).
 set changed [dict create]
 foreach name $reroute {
   dict set changed $name 1
 }
 set held {}
 set held_shapes 0
+set held_guides [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
     continue
@@ -58,6 +65,9 @@ foreach net [$block getNets] {
     incr held_shapes
   }
   $net setSpecial
+  set guides [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+    [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]}]
+  dict set held_guides [$net getName] $guides
   $net clearGuides
   foreach iterm [$net getITerms] {
     $iterm clearPrefAccessPoints
@@ -86,6 +96,12 @@ foreach entry $held {
     utl::error FLW 247 "The router drew a wire on held net [$net getName]"
   }
   $wire attach $net
+  foreach entry [dict get $held_guides [$net getName]] {
+    lassign $entry layer via_layer box congested on_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsConnectedToTerm $on_term
+    $guide setIsJumper $jumper
+  }
 }
 foreach obstruction $extent_obstructions {
   odb::dbObstruction_destroy $obstruction
@@ -124,4 +140,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $report_dir/check_b0_eco.rpt
 
+set channel [open $build_dir/objects/b0_last_routed.tcl w]
+puts $channel [list set last_routed $reroute]
+close $channel
 write_db $build_dir/objects/5_3_b0_routed.odb

@@ -1,16 +1,22 @@
 #!/bin/sh
-# Second B0 routing
+# Later B0 routing rounds
 
-# Route again with the held nets that the check released, then check once more
+# Route again the nets of each fault that the check found, at most twice, then check once more
 release=$BUILD_DIR/objects/b0_release.tcl
-if [ ! -f "$release" ]; then
-  echo "FAIL: $release is missing, so the check of the first routing did not finish"
-  exit 1
-fi
-if grep -q '^set release {}$' "$release"; then
-  echo "The check of the first routing released no held net, so the first routing stands"
-  exit 0
-fi
-echo "Routing again with the held nets in $release"
-openroad -no_init -no_splash -exit eco/b0_route.tcl || exit 1
-B0_CHECK_FINAL=1 openroad -no_init -no_splash -exit eco/b0_check.tcl
+for round in 2 3; do
+  if [ ! -f "$release" ]; then
+    echo "FAIL: $release is missing, so the check of the last routing did not finish"
+    exit 1
+  fi
+  if grep -q '^set release {}$' "$release"; then
+    echo "The check named no net after round $((round - 1)), so that routing stands"
+    exit 0
+  fi
+  echo "Round $round: routing again the nets named in $release"
+  openroad -no_init -no_splash -exit eco/b0_route.tcl || exit 1
+  if [ $round = 3 ]; then
+    B0_CHECK_FINAL=1 openroad -no_init -no_splash -exit eco/b0_check.tcl || exit 1
+  else
+    openroad -no_init -no_splash -exit eco/b0_check.tcl || exit 1
+  fi
+done
