@@ -308,28 +308,78 @@ Maximum transition, clock nets      60 ps    60 ps
 ==================================  =======  =======
 
 The B0 ECO adds, resizes or moves cells on the routed databases of A0. It
-keeps the clock tree's cells, places and sinks, the macros, the pins and the
-power grid, and it may touch at most 8% of the instances of each level. It
-first routes only the nets of the cells it touched. Where that attempt stops
-on a pin without access (DRT-1231) or leaves a fault, as on the tile, every
-wire but the power grid's is drawn again from the global routes, the clock
-nets' too, with the same non-default rules. The tile's routing is kept within
-the extent of A0's shapes, so the tile's LEF is the same in both revisions,
-obstructions included. The tile's ECO is made once and must
-hold in all four placements. The B0 views therefore differ from A0 in the
-netlists, parasitics, GDS and tile Liberty, while the pin order and the LEF pins
-stay the same. The B0 mode files source those of A0 and then set the two
-figures again. In a trial on the A0 tile of run R21, the flat ``func`` SDC
-written from the B0 mode file differed from the A0 one in those two lines only.
+keeps the clock tree's cells, places, sinks and wires, the macros, the pins and
+the power grid, and it may touch at most 8% of the instances of each level. It
+routes only the nets that it changed, in a session of its own, and every other
+net keeps A0's wires and vias exactly. A few untouched nets are routed again,
+each listed in the level's build reports with its reason: nets whose M1 or M2
+wires crossed a cell that the ECO placed (``5_3_b0_crossing.rpt``), and nets in
+a spacing fault with a routed wire, which at most two more rounds route again
+(``5_3_b0_released.rpt``). The tile's routing is kept within the extent of A0's
+shapes, so the tile's LEF is the same in both revisions, obstructions included.
+The tile's ECO is made once and must hold in all four placements. The B0 views
+therefore differ from A0 in the netlists, parasitics, GDS and tile Liberty,
+while the pin order and the LEF pins stay the same. The B0 mode files source
+those of A0 and then set the two figures again.
 
 In the release run R26, ``make handoff`` wrote both revisions from the
 release's databases in 519 s, each passing its self-check (19 checks), and
 found B0's tile pin order equal to A0's. The tile's LEF and pin order files of
 A0 and B0 are the same bytes. The tile's flat ``func`` SDCs of the two
-revisions differ in 1,566 lines: the header, the two figures above, and the
-register that many port delays name as ``-reference_pin``. Why the writer chose
-other reference registers in B0 was not read; each file was checked against
-its own netlist.
+revisions differ in 1,566 lines, and each file was checked against its own
+netlist. In run R28, whose B0 keeps every clock wire of A0, the tile's ``shift``
+file named A0's register, while its ``func`` and ``capture`` files (780 lines
+each way) and the top's files (665) named others, because the ECO still moves
+the clock arrivals by the capacitance of its wires.
+
+In R26's hand-off views the flat SDCs of B0 differ from those of A0 in the two
+figures above, in the first line, which names the B0 mode file and database,
+and in the tile's reference register. The table counts the changed lines of
+one file, so the tile's 1,566 lines are 783 on each side of the comparison.
+The ``func``, ``shift`` and ``capture`` files of a level give the same counts,
+and no other line differs.
+
+=============  ======  ================  ==========  =============
+Level          Header  Hold uncertainty  Transition  Reference pin
+=============  ======  ================  ==========  =============
+prop_tile      1       1                 1           780
+prop_cluster   1       2                 1           0
+=============  ======  ================  ==========  =============
+
+The port budgets on one clock all name the same register, which
+``at_mean_arrival`` chooses when the constraints are read. It ranks the
+clock's registers by the largest distance, over the three corners, between the
+clock arrival at the register and the mean over all of them, and takes the
+nearest. The choice is measured on each layout and is not carried over from
+A0. The tile's ECO drew the clock nets again, and 443 of the tile's 450 clock
+nets were extracted with another capacitance in B0. In ``func`` and
+``capture`` the mean therefore moved by up to 0.08 ps and the arrivals at the
+registers nearest it by up to 0.07 ps, while those registers lie within 0.1 ps
+of the mean, so their order changed. In ``shift`` the arrivals at the two
+registers in the table moved by about 0.5 ps and changed places in the same
+way. The top kept its reference registers. The distances from the mean below
+were measured on R26's databases with the mode files of each revision, and
+writing B0 again from those databases gave the same files.
+
+=============  ==========================================  ===========  ===========
+Tile modes     Register                                    In A0 (ps)   In B0 (ps)
+=============  ==========================================  ===========  ===========
+func, capture  ``memory[13]_reg/CLK`` (chosen in A0)       0.052        0.105
+func, capture  ``memory[17]_reg/CLK`` (chosen in B0)       0.105        0.046
+shift          ``g_stage_clock[5].u_gate.enable_reg/CLK``  0.599        1.047
+               (chosen in A0)
+shift          ``g_stage_clock[6].u_gate.enable_reg/CLK``  0.758        0.706
+               (chosen in B0)
+=============  ==========================================  ===========  ===========
+
+The difference is harmless. On the B0 tile the arrivals at the two registers
+differ by 0.06 ps in ``func`` and ``capture`` and by 0.34 ps in ``shift`` at
+every corner, so the budgets counted from either differ by no more than that,
+far less than the hold uncertainty of 10 ps. The B0 files name the register
+nearest B0's own mean, as the budgets require. To name A0's register instead,
+the written B0 file would have to be edited, and its budgets would then count
+from a register further from the mean. Expect the reference register of a
+level to change whenever its clock nets are routed or extracted again.
 
 Typical-only SRAM views
 -----------------------

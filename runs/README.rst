@@ -311,3 +311,25 @@ follows the table.
      - 0
      - A0 tile 3,599.3, top 3,058.9; B0 tile 3,670.4, top 3,098.7
      - `R26 <r25_b0.rst>`_
+   * - R27
+     - 384648a to 5e75155
+     - B0 of R26's A0, by hand
+     - both levels routed with every clock wire of A0 kept; tile ``SIGNOFF PASS`` (29) after one extra round; top with two nets over 75 ps at a 65 ps target, none at 60 ps
+     - tile +13.6 (``signoff``), top +11.5 (flow)
+     - 0
+     - tile +5.1 (``signoff``), top +5.5 (flow)
+     - 0
+     - 0
+     - tile 3,660.3, top 3,125.5
+     - `R27 <r27_b0_wires.rst>`_
+   * - R28
+     - 5e75155
+     - both revisions, from a clean checkout
+     - ``RELEASE=1 make signoff``: all four ``SIGNOFF PASS``; B0 top failed ``flat_timing.tcl`` (tile clock pins 14.5 ps apart), so no release
+     - A0 tile +1.8, top +26.5; B0 tile +12.9, top +11.5
+     - 0
+     - A0 tile +2.8, top +13.0; B0 tile +4.7, top +5.5
+     - 0
+     - 0
+     - A0 tile 3,599.3, top 3,058.9; B0 tile 3,660.3, top 3,125.5
+     - `R28 <r27_b0_wires.rst>`_

@@ -19,30 +19,35 @@ pictures` the placed and routed pictures of each level in `doc/images/`.
 
 ## Status
 
-Release 1.0 is commit 3f007cc. `RELEASE=1 make signoff` in a fresh clone of
-it, with an empty build folder (run R26), built A0 and B0 of both levels and
-ended with `SIGNOFF PASS` on all four configurations, each a release run:
-`prop_tile: 28 passed`, `prop_cluster: 29 passed`, `prop_tile_b0: 29 passed`
-and `prop_cluster_b0: 30 passed`. Every check of the project's own passed on
-both revisions, and `make handoff` wrote and checked the views of both. The
-figures below come from that run, recorded in `runs/r25_b0.rst`. A0 of R26
-repeats R23 (bec8109) to the last digit, as its inputs had not changed. Later
-commits add only records and documents.
+Release 1.0 is commit 3f007cc and remains the current release. `RELEASE=1
+make signoff` in a fresh clone of it (run R26) ended with `SIGNOFF PASS` on all
+four configurations, and every check of the project's own passed. The table
+below gives its figures, recorded in `runs/r25_b0.rst`.
+
+Release 1.1 is not made. Its candidate, commit 5e75155, makes B0 keep every
+wire and via of A0's clock nets and route again only the nets that it changed
+and the untouched nets that it names in the build reports. Its release run R28
+(`runs/r27_b0_wires.rst`) repeated A0 to the last digit and signed off the
+tile's B0, with every clock wire kept, but the project's flat timing failed the
+top's B0: the four tile clock pins arrive 14.5 ps apart at SS, against at most
+10 ps (1.1 ps in A0). The top's held clock trunks lost their non-default
+spacing in the router, so wires of the ECO now run beside them at the default
+spacing, and the trunks to tiles 0 and 1 gained up to 4.7 fF. All four `signoff` runs of R28
+ended in `SIGNOFF PASS` (`prop_tile: 28`, `prop_cluster: 29`, `prop_tile_b0:
+29` and `prop_cluster_b0: 30` passed), and that flat timing check was the only
+check of the project's own to fail.
 
 A0 is the base stepping. B0 is the hold and transition ECO of A0 (10 ps of hold
 uncertainty, 75 ps of data transition), made by `make b0` on A0's routed
-databases. It touched 3.22% of the tile's instances and 2.37% of the top's,
-within 8%. The tile's ECO routes every wire again but the power grid's, within
-the extent of A0's abstract, so the tile keeps its clock tree's cells, places
-and sinks and its LEF (`runs/r25_b0.rst` says why).
+databases. In release 1.0 it touched 3.22% of the tile's instances and 2.37% of
+the top's, within 8%. Release 1.0's tile ECO routes every wire again but the
+power grid's, so it keeps its clock tree's cells, places and sinks but not its
+clock wires (`runs/r25_b0.rst`).
 
 The release runs compare their figures with `runs/signoff.csv`, whose B0 rows
-then held the figures of the B0 trial on R21's databases. `signoff` refuses
-`--record` in a release run, so two runs of their own with `--record` on R26's
-B0 databases, in a clone of the same commit, then renewed the B0 rows
-(`SIGNOFF PASS prop_tile_b0: 28 passed` and `SIGNOFF PASS prop_cluster_b0: 29
-passed`, the record itself not applicable). The A0 rows are R23's, equal to
-R26's.
+were renewed from R26's B0 databases by two runs with `--record` (`SIGNOFF PASS
+prop_tile_b0: 28 passed` and `SIGNOFF PASS prop_cluster_b0: 29 passed`). The A0
+rows are R23's, equal to R26's and R28's.
 
 Other open items: the SRAM macros have only a typical view, so their timing
 carries a 10% derate and every figure that depends on them is an estimate. The
@@ -67,7 +72,7 @@ margin in A0 is +1.8 ps, on a `scan_in` to SI path. `signoff/pending` is empty.
 | SLVT share | at most 35% | tile 0.3%, top 1.2% | tile 0.3%, top 1.5% | R26 (`scripts/check_targets.tcl`) |
 | B0 instances touched | at most 8% of A0's | | tile 3.22%, top 2.37% | R26 |
 | B0 hold cells | under 10% of cell area | | tile 3.89%, top 2.32% | R26 |
-| Tile utilization, cells and macros | 54% | 54% as synthesized | | R14 |
+| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile | 54% as synthesized (R14); routed tile 58.0%, top 23.6% | routed tile 58.8%, top 23.8% | `scripts/check_targets.tcl`: A0 in R28 (equal to R26), B0 on R26's databases by hand (R27) |
 | Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | frozen | R15, R23 |
 | Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R26 |
 | Top channels | at most 12 um | 10.26 um | frozen | R15 |
@@ -177,10 +182,12 @@ minutes on 15 cores (run R26, which shared the machine with a CI run and two
 | `scripts/ir_total.py` | the static drop of tile and top added per rail, at most 3% |
 | `scripts/macro_density.tcl` | cell density in 1 um steps from each macro's pin edge (DR-12) |
 | `scripts/b0_counts.tcl` | nets over 75 ps and hold endpoints failing at 10 ps, against 8% of the instances (DR-11) |
-| `scripts/check_frozen.tcl` | B0 against A0: every macro's place and orientation, and every wire and via of the power grid |
+| `scripts/check_frozen.tcl` | B0 against A0: every macro's place and orientation, every wire and via of the power grid, and every wire and via of the clock nets |
 | `scripts/check_targets.tcl` with `A0_ODB` | B0's touched instances within 8% of A0's, hold cells under 10% of the cell area, SLVT within 35% |
 | `scripts/flat_timing.tcl` with `REVISION=b0` | each B0 level flat at 10 ps of hold uncertainty, the top with the B0 tile in all four places |
 | `scripts/b0_keepout.tcl` | how many of B0's added cells stand in A0's keep-outs (DR-12) |
+| `scripts/clock_slew.tcl`, `scripts/scan_flush.sh` and `scripts/four_state.sh` on B0 | the same checks on B0's netlists and parasitics, every corner and mode (`REVISION=b0` for the clock slew) |
+| `scripts/ir_total.py` on B0 | the static drop of B0's tile and top added per rail |
 
 Each of them fails when it cannot run. A revision is signed off only when both
 of its `signoff` runs end in `SIGNOFF PASS` and every script passes.
