@@ -116,10 +116,28 @@ if {$faults == 0 && [regexp {violation type} $text]} {
 }
 utl::info FLW 252 "$faults faults in all, $pairs between a routed and a held net, [dict size $held] held nets among them"
 
+# Check the spacing of the held nets' non-default rules on M3 and above
+# The design rule check above does not read the rules, and the router applies none to held nets.
+# On R28's B0 databases this found 77 faults at the top and 33 in the tile, and none on A0 with
+# every net taken as routed.
+set ndr_faults [ndr_spacing_faults $block $last_routed]
+set channel [open $report_dir/5_3_b0_check_ndr.rpt w]
+foreach entry $ndr_faults {
+  puts $channel [join $entry " : "]
+}
+close $channel
+foreach entry $ndr_faults {
+  lassign $entry name partner reason
+  dict set held $name 1
+  lappend fault_pairs [list $name $partner $reason]
+  incr pairs
+}
+utl::info FLW 258 "[llength $ndr_faults] places where a routed net runs closer than a held net's non-default rule"
+
 # Stop after the last round, or name the nets of each fault for the next one
 # A held clock net keeps its wires, so only the routed net of its fault is routed again.
 if {$final && $pairs > 0} {
-  utl::error FLW 253 "$pairs faults between a routed and a held net are left after the last routing, listed in $report"
+  utl::error FLW 253 "$pairs faults between a routed and a held net are left after the last routing, listed in $report and $report_dir/5_3_b0_check_ndr.rpt"
 }
 set clock_names [clock_net_names]
 set release {}

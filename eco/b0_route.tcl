@@ -46,6 +46,7 @@ foreach name $reroute {
 set held {}
 set held_shapes 0
 set held_guides [dict create]
+set ndr_obstructions {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
     continue
@@ -64,6 +65,13 @@ foreach net [$block getNets] {
     }
     incr held_shapes
   }
+  # The router applies no non-default rule to special wiring, so a held clock net with a rule
+  # gets obstructions along its segments, as wide as the rule's spacing less the layer's own. In
+  # run R28 the top's ECO laid wires at the default spacing beside two trunks with double
+  # spacing, and their capacitance rose from 11.7 to 16.4 fF and from 9.6 to 14.5 fF.
+  foreach strip [ndr_strips $net extra] {
+    lappend ndr_obstructions [odb::dbObstruction_create $block {*}$strip]
+  }
   $net setSpecial
   set guides [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
     [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]}]
@@ -77,6 +85,7 @@ foreach net [$block getNets] {
   lappend held [list $net $wire]
 }
 utl::info FLW 242 "[llength $held] nets held with $held_shapes shapes, [llength $reroute] nets to route"
+utl::info FLW 257 "[llength $ndr_obstructions] obstructions keep the spacing of the held nets' non-default rules"
 
 # Route the changed nets in one call
 # On R26's databases the tile was clean after 5 iterations and the top after 3. A fault that the
@@ -103,7 +112,7 @@ foreach entry $held {
     $guide setIsJumper $jumper
   }
 }
-foreach obstruction $extent_obstructions {
+foreach obstruction [concat $extent_obstructions $ndr_obstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 

@@ -130,6 +130,8 @@ for level in prop_tile prop_cluster; do
     openroad -threads 4 -no_init -no_splash -exit scripts/check_targets.tcl
   step "${level}_floorplan" env LEVEL=$level ODB=$build/$level/6_final.odb \
     openroad -threads 4 -no_init -no_splash -exit scripts/check_floorplan.tcl
+  step "${level}_ndr_spacing" env ODB=$build/$level/6_final.odb REPORT=$build/signoff/own/ndr_spacing_$level.rpt \
+    openroad -threads 4 -no_init -no_splash -exit scripts/check_ndr_spacing.tcl
   step "${level}_clock_slew" env LEVEL=$level BUILD_DIR=$build/$level REPORT_DIR=$build/signoff/own/clock_slew_$level \
     sta -no_init -exit scripts/clock_slew.tcl
   step "${level}_scan_flush" env LEVEL=$level NETLIST=$build/$level/6_final.v \
@@ -162,6 +164,8 @@ if [ $tile_b0_built -eq 0 ]; then
       openroad -threads 4 -no_init -no_splash -exit scripts/check_targets.tcl
     step "${level}_b0_keepout" env A0_ODB=$build/$level/6_final.odb B0_ODB=$build/${level}_b0/6_final.odb \
       TABLE=$build/${level}_b0/${level}_b0_touched.csv openroad -threads 4 -no_init -no_splash -exit scripts/b0_keepout.tcl
+    step "${level}_b0_ndr_spacing" env ODB=$build/${level}_b0/6_final.odb REPORT=$build/signoff/own/ndr_spacing_${level}_b0.rpt \
+      openroad -threads 4 -no_init -no_splash -exit scripts/check_ndr_spacing.tcl
     step "${level}_b0_flat_timing" env LEVEL=$level REVISION=b0 REPORT_DIR=$build/signoff/own/flat_timing_${level}_b0 \
       TOP_NETLIST=$build/prop_cluster_b0/6_final.v TOP_SPEF=$build/prop_cluster_b0/6_final.spef \
       TILE_NETLIST=$build/prop_tile_b0/6_final.v TILE_SPEF=$build/prop_tile_b0/6_final.spef \

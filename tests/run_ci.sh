@@ -142,6 +142,7 @@ step frozen_moved_clock_wire_rejects env TILE_FINAL=$build/prop_tile/4_place.odb
 for case in frozen_moved_macro frozen_cut_strap; do
   step ${case}_rejects env TILE_FINAL=$out/frozen_moved_clock_wire/a0.odb bash tests/cases/$case/run_case.sh
 done
+step ndr_spacing_rejects env TILE_FINAL=$build/prop_tile/4_place.odb bash tests/cases/ndr_spacing/run_case.sh
 
 # Collect the mechanisms and the benches
 for mechanisms in 1 3; do

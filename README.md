@@ -131,7 +131,9 @@ chains (`scripts/check_floorplan.tcl`). The target checks of
 inputs and on planted bad ones (`tests/run_target_checks.sh`), and so do
 `scripts/flat_timing.tcl` on a small two-tile case (`tests/cases/flat_spef_bad`,
 with three planted gaps in the parasitics and a skewed tile clock), the B0
-frozen check on a moved macro and a cut strap, and the hand-off check on
+frozen check on a moved macro and a cut strap, the spacing check of the
+non-default rules on a wire laid at the layer's spacing beside a net with a
+double-spacing rule (`tests/cases/ndr_spacing`), and the hand-off check on
 eleven planted faults. It takes about 16 minutes on 15 cores and ends with a
 line such as `23 passed, 0 failed`, after the number of open steps, which was
 0 in the last run.
@@ -182,6 +184,7 @@ minutes on 15 cores (run R26, which shared the machine with a CI run and two
 | `scripts/ir_total.py` | the static drop of tile and top added per rail, at most 3% |
 | `scripts/macro_density.tcl` | cell density in 1 um steps from each macro's pin edge (DR-12) |
 | `scripts/b0_counts.tcl` | nets over 75 ps and hold endpoints failing at 10 ps, against 8% of the instances (DR-11) |
+| `scripts/check_ndr_spacing.tcl` | no wire of another net inside the spacing of a net's non-default rule (the clock tree's double spacing), on M3 and above, on each final database of A0 and B0 |
 | `scripts/check_frozen.tcl` | B0 against A0: every macro's place and orientation, every wire and via of the power grid, and every wire and via of the clock nets |
 | `scripts/check_targets.tcl` with `A0_ODB` | B0's touched instances within 8% of A0's, hold cells under 10% of the cell area, SLVT within 35% |
 | `scripts/flat_timing.tcl` with `REVISION=b0` | each B0 level flat at 10 ps of hold uncertainty, the top with the B0 tile in all four places |
