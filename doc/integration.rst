@@ -315,7 +315,11 @@ net keeps A0's wires and vias exactly. A few untouched nets are routed again,
 each listed in the level's build reports with its reason: nets whose M1 or M2
 wires crossed a cell that the ECO placed (``5_3_b0_crossing.rpt``), and nets in
 a spacing fault with a routed wire, which at most two more rounds route again
-(``5_3_b0_released.rpt``). The tile's routing is kept within the extent of A0's
+(``5_3_b0_released.rpt``). Wires laid beside a clock net keep its
+non-default spacing (double the layer's) on M3 and above, as in A0, which
+``scripts/check_ndr_spacing.tcl`` checks on every final database. In run R30
+the top's four tile clock pins arrived 3.5 ps apart at SS in B0 and 1.1 ps in
+A0. The tile's routing is kept within the extent of A0's
 shapes, so the tile's LEF is the same in both revisions, obstructions included.
 The tile's ECO is made once and must hold in all four placements. The B0 views
 therefore differ from A0 in the netlists, parasitics, GDS and tile Liberty,
@@ -327,10 +331,12 @@ release's databases in 519 s, each passing its self-check (19 checks), and
 found B0's tile pin order equal to A0's. The tile's LEF and pin order files of
 A0 and B0 are the same bytes. The tile's flat ``func`` SDCs of the two
 revisions differ in 1,566 lines, and each file was checked against its own
-netlist. In run R28, whose B0 keeps every clock wire of A0, the tile's ``shift``
-file named A0's register, while its ``func`` and ``capture`` files (780 lines
-each way) and the top's files (665) named others, because the ECO still moves
-the clock arrivals by the capacitance of its wires.
+netlist. In the release run R30, whose B0 keeps every clock wire of A0 and its
+spacing, the tile's three files (780 lines each way) and the top's (665) named
+other registers than A0's, because the ECO still moves the clock arrivals by
+the capacitance of its wires (in R28 the tile's ``shift`` file had named A0's).
+R30's ``make handoff`` wrote both revisions, each passing its 19 checks, and
+the tile's LEF and pin order files of A0 and B0 are the same bytes.
 
 In R26's hand-off views the flat SDCs of B0 differ from those of A0 in the two
 figures above, in the first line, which names the B0 mode file and database,

@@ -501,3 +501,11 @@ density along the 33.6 um pin edge that is 144 x 2 x 0.073 / (0.5 x 33.6) =
 The scope of B0 is measured on the routed databases of A0 as the nets over 75 ps
 and the hold endpoints that fail with 10 ps of uncertainty, and it must stay well
 under 8% of the instances of each level.
+
+The frozen clock tree includes its wires: their RC sets the latency and skew
+that A0's timing and the B0 margins rest on. B0 therefore routes only the nets
+that it changes, and the few untouched nets that it names with a reason, and
+keeps every other wire and via of A0. The clock nets' double spacing
+(non-default rules) holds for the wires that B0 lays beside them, as it did in
+A0, so that their capacitance, and with it the arrival at each tile's clock
+pin, stays as in A0.

@@ -333,3 +333,25 @@ follows the table.
      - 0
      - A0 tile 3,599.3, top 3,058.9; B0 tile 3,660.3, top 3,125.5
      - `R28 <r27_b0_wires.rst>`_
+   * - R29
+     - 156ba74
+     - B0 routing on R28's placed ECO, by hand
+     - both levels routed with obstructions along the held clock nets' non-default spacing; no wire inside a rule's spacing; top's tile clock pins 3.5 ps apart at SS; tile ``SIGNOFF PASS`` (29)
+     - tile +13.8 (``signoff``), top +11.5 (flat)
+     - 0
+     - tile +4.5 (``signoff``), top +5.5 (flat)
+     - 0
+     - 0
+     - tile 3,660.3, top 3,125.5
+     - `R29 <r29_ndr_spacing.rst>`_
+   * - R30
+     - 156ba74
+     - both revisions, from a clean checkout
+     - ``RELEASE=1 make signoff``: all four ``SIGNOFF PASS``, ``45 passed, 0 failed``; release 1.1
+     - A0 tile +1.8, top +26.5; B0 tile +13.8, top +11.5
+     - 0
+     - A0 tile +2.8, top +13.0; B0 tile +4.5, top +7.4
+     - 0
+     - 0
+     - A0 tile 3,599.3, top 3,058.9; B0 tile 3,660.3, top 3,125.5
+     - `R30 <r29_ndr_spacing.rst>`_

@@ -4,7 +4,7 @@ R27 and R28: B0 on A0's wires, and release 1.1
 Release 1.0's tile ECO drew every wire again, the clock nets' included, to get
 round DRT-1231 on two SI pins. R27 reads that error at the pin, makes the ECO
 route only the nets that it changes while it holds every other wire of A0, and
-moves slew repair to larger drivers first. R28 is the release run of 1.1.
+moves slew repair to larger drivers first. R28 was the first release run of 1.1; R30 (``r29_ndr_spacing.rst``) made it.
 
 The DRT-1231 of R23 at the pin (R27)
 ------------------------------------
@@ -181,10 +181,10 @@ R28's tables into ``runs/prop_tile_b0_touched.csv`` and
 Left open
 ---------
 
-- Release 1.1 is not made. The ECO must keep the non-default spacing of held
-  clock nets, for example by widening each held shape of such a net by the
-  rule's extra spacing on each side, and the top's B0 must then pass flat
-  timing in a new release run.
+- Release 1.1 was not made by R28. The ECO must keep the non-default spacing
+  of held clock nets, and the top's B0 must then pass flat timing in a new
+  release run. Both were done in R29 and R30 (``r29_ndr_spacing.rst``), with
+  obstructions along the held wires rather than wider held shapes.
 
 - The top's slew target of 60 ps costs about three times the instances of
   65 ps. A repair round after routing, for the few nets that extraction reads

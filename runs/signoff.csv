@@ -16,19 +16,19 @@ prop_cluster,timed_endpoints,20225
 prop_cluster,wire_length_um,140528
 prop_cluster_b0,bench_cells_per_kcycle,1000
 prop_cluster_b0,bench_latency_cycles,1094
-prop_cluster_b0,cell_area_um2,3098.75
+prop_cluster_b0,cell_area_um2,3125.46
 prop_cluster_b0,core_area_um2,54743.4
 prop_cluster_b0,die_area_um2,56583.5
 prop_cluster_b0,excepted_endpoints,4898
 prop_cluster_b0,exceptions,12
-prop_cluster_b0,hold_slack_ns,0.00688
+prop_cluster_b0,hold_slack_ns,0.007384
 prop_cluster_b0,max_delays_ns,10.943
 prop_cluster_b0,period_ns,0.943
-prop_cluster_b0,power_mw,267.31
-prop_cluster_b0,setup_slack_ns,0.009224
+prop_cluster_b0,power_mw,267.179
+prop_cluster_b0,setup_slack_ns,0.011536
 prop_cluster_b0,synth_cells,19021
 prop_cluster_b0,timed_endpoints,20225
-prop_cluster_b0,wire_length_um,140803
+prop_cluster_b0,wire_length_um,141280
 prop_tile,bench_cells_per_kcycle,1000
 prop_tile,bench_latency_cycles,272
 prop_tile,cell_area_um2,3599.31
@@ -45,15 +45,15 @@ prop_tile,timed_endpoints,21825
 prop_tile,wire_length_um,113134
 prop_tile_b0,bench_cells_per_kcycle,1000
 prop_tile_b0,bench_latency_cycles,272
-prop_tile_b0,cell_area_um2,3670.4
+prop_tile_b0,cell_area_um2,3660.31
 prop_tile_b0,core_area_um2,8628.3
 prop_tile_b0,die_area_um2,8960.96
 prop_tile_b0,excepted_endpoints,0
 prop_tile_b0,exceptions,6
-prop_tile_b0,hold_slack_ns,0.004532
+prop_tile_b0,hold_slack_ns,0.00454
 prop_tile_b0,period_ns,0.943
-prop_tile_b0,power_mw,60.9771
-prop_tile_b0,setup_slack_ns,0.013912
+prop_tile_b0,power_mw,60.9392
+prop_tile_b0,setup_slack_ns,0.013842
 prop_tile_b0,synth_cells,22890
 prop_tile_b0,timed_endpoints,21825
-prop_tile_b0,wire_length_um,113589
+prop_tile_b0,wire_length_um,113785

@@ -19,35 +19,41 @@ pictures` the placed and routed pictures of each level in `doc/images/`.
 
 ## Status
 
-Release 1.0 is commit 3f007cc and remains the current release. `RELEASE=1
-make signoff` in a fresh clone of it (run R26) ended with `SIGNOFF PASS` on all
-four configurations, and every check of the project's own passed. The table
-below gives its figures, recorded in `runs/r25_b0.rst`.
+Release 1.1 is commit 156ba74, the current release. `RELEASE=1 make signoff`
+in a fresh clone of it, with an empty build folder and an empty HOME (run R30,
+`runs/r29_ndr_spacing.rst`), ended with `SIGNOFF PASS` on all four
+configurations (`prop_tile: 29`, `prop_cluster: 30`, `prop_tile_b0: 30` and
+`prop_cluster_b0: 31` passed), and every check of the project's own passed on
+both revisions: `45 passed, 0 failed` after 161 minutes. The table below gives
+its figures. Release 1.0 (3f007cc, run R26) is superseded.
 
-Release 1.1 is not made. Its candidate, commit 5e75155, makes B0 keep every
-wire and via of A0's clock nets and route again only the nets that it changed
-and the untouched nets that it names in the build reports. Its release run R28
-(`runs/r27_b0_wires.rst`) repeated A0 to the last digit and signed off the
-tile's B0, with every clock wire kept, but the project's flat timing failed the
-top's B0: the four tile clock pins arrive 14.5 ps apart at SS, against at most
-10 ps (1.1 ps in A0). The top's held clock trunks lost their non-default
-spacing in the router, so wires of the ECO now run beside them at the default
-spacing, and the trunks to tiles 0 and 1 gained up to 4.7 fF. All four `signoff` runs of R28
-ended in `SIGNOFF PASS` (`prop_tile: 28`, `prop_cluster: 29`, `prop_tile_b0:
-29` and `prop_cluster_b0: 30` passed), and that flat timing check was the only
-check of the project's own to fail.
+A0 is the base stepping, and R30 repeated R26's A0 to the last digit. B0 is the
+hold and transition ECO of A0 (10 ps of hold uncertainty, 75 ps of data
+transition), made by `make b0` on A0's routed databases. Since release 1.1 it
+keeps every wire and via of A0's clock nets (`scripts/check_frozen.tcl`: 27,805
+shapes on the tile's 473 clock nets, 24,467 on the top's 519) and routes again
+only the nets that it changed and the untouched nets that it names in the build
+reports: 2,315 + 26 of the tile's 26,526 nets and 3,841 + 24 of the top's
+24,505 (`signoff`'s `nets_rerouted`: 2,297 and 3,839). The router applies no
+non-default rule to the clock wires that the ECO holds, so the ECO keeps their
+double spacing with obstructions along them, and `scripts/check_ndr_spacing.tcl`
+checks it on every level. Release 1.1's first release run, R28
+(`runs/r27_b0_wires.rst`), lacked that: the ECO's wires ran beside the top's
+trunks at the default spacing, and the tile clock pins arrived 14.5 ps apart
+in B0. In R30 they arrive 3.5 ps apart at SS and 4.6 ps at FF.
 
-A0 is the base stepping. B0 is the hold and transition ECO of A0 (10 ps of hold
-uncertainty, 75 ps of data transition), made by `make b0` on A0's routed
-databases. In release 1.0 it touched 3.22% of the tile's instances and 2.37% of
-the top's, within 8%. Release 1.0's tile ECO routes every wire again but the
-power grid's, so it keeps its clock tree's cells, places and sinks but not its
-clock wires (`runs/r25_b0.rst`).
+B0 touched 3.02% of the tile's instances and 5.43% of the top's, within 8%:
+slew repair upsizes drivers first and then buffers (tile 70 upsized and 472
+buffers, top 426 and 736), to targets of 68 ps and 60 ps that come from the
+measured spread between placement estimate and extraction. The tables of
+touched instances, with each one's hold slack and transition before and after,
+are `runs/prop_tile_b0_touched.csv` and `runs/prop_cluster_b0_touched.csv`
+(R30). The B0 tile's LEF and pin order are the same bytes as A0's.
 
 The release runs compare their figures with `runs/signoff.csv`, whose B0 rows
-were renewed from R26's B0 databases by two runs with `--record` (`SIGNOFF PASS
-prop_tile_b0: 28 passed` and `SIGNOFF PASS prop_cluster_b0: 29 passed`). The A0
-rows are R23's, equal to R26's and R28's.
+were renewed from R30's B0 databases by two runs with `--record` (`SIGNOFF PASS
+prop_tile_b0: 29 passed` and `SIGNOFF PASS prop_cluster_b0: 30 passed`). The A0
+rows are R23's, equal to R26's and R30's.
 
 Other open items: the SRAM macros have only a typical view, so their timing
 carries a 10% derate and every figure that depends on them is an estimate. The
@@ -56,31 +62,31 @@ margin in A0 is +1.8 ps, on a `scan_in` to SI path. `signoff/pending` is empty.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Tile latency, gap-free | at most 275 cycles | 272 | 272 | R26 |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 | R26 |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels | R26 |
-| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R26, and CI |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | as A0 | R26, and CI |
-| Tile setup at SS | WNS 0 | +1.8 ps | +13.9 ps | R26 |
-| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.8 ps | +4.5 ps | R26 |
-| Top setup and hold | 0 ps | +26.5 ps and +13.0 ps | +9.2 ps and +6.9 ps | R26 |
-| Maximum data transition | 100 ps (A0), 75 ps (B0) | tile 92.0 ps, top 92.0 ps at SS | tile 71.8 ps, top 73.4 ps at SS | R26 |
-| Clock-net slew, every clock pin | 60 ps | tile 47.2 ps, top 46.7 ps, at SS | tile 34.2 ps, top 28.1 ps, at TT (`signoff`; clock tree frozen) | R26 (`scripts/clock_slew.tcl` for A0) |
-| Tile clock pins apart | 10 ps at every corner | 1.1 ps at SS, 2.9 ps at FF | 3.1 ps at SS, 4.4 ps at FF | R26 (`scripts/flat_timing.tcl`) |
-| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.8 ps, top 25.7 ps | tile 12.3 ps, top 24.5 ps | R26 |
-| Tile register skew at SS | none set | 27.8 ps (55.1 ps in R21) | 27.5 ps | R26 |
-| SLVT share | at most 35% | tile 0.3%, top 1.2% | tile 0.3%, top 1.5% | R26 (`scripts/check_targets.tcl`) |
-| B0 instances touched | at most 8% of A0's | | tile 3.22%, top 2.37% | R26 |
-| B0 hold cells | under 10% of cell area | | tile 3.89%, top 2.32% | R26 |
-| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile | 54% as synthesized (R14); routed tile 58.0%, top 23.6% | routed tile 58.8%, top 23.8% | `scripts/check_targets.tcl`: A0 in R28 (equal to R26), B0 on R26's databases by hand (R27) |
+| Tile latency, gap-free | at most 275 cycles | 272 | 272 | R30 |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 | R30 |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels | R30 |
+| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R30, and CI |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | 93% and 100% on both levels | R30, and CI |
+| Tile setup at SS | WNS 0 | +1.8 ps | +13.8 ps | R30 |
+| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.8 ps | +4.5 ps | R30 |
+| Top setup and hold | 0 ps | +26.5 ps and +13.0 ps | +11.5 ps and +7.4 ps | R30 |
+| Maximum data transition | 100 ps (A0), 75 ps (B0) | tile 92.0 ps, top 92.0 ps at SS | tile 71.2 ps, top 73.2 ps at SS | R30 |
+| Clock-net slew, every clock pin | 60 ps | tile 47.2 ps, top 46.7 ps, at SS | tile 47.2 ps, top 46.8 ps, at SS | R30 (`scripts/clock_slew.tcl`, every corner and mode) |
+| Tile clock pins apart | 10 ps at every corner | 1.1 ps at SS, 2.9 ps at FF | 3.5 ps at SS, 4.6 ps at FF | R30 (`scripts/flat_timing.tcl`) |
+| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.8 ps, top 25.7 ps | tile 12.7 ps, top 24.6 ps | R30 |
+| Tile register skew at SS | none set | 27.8 ps (55.1 ps in R21) | 27.7 ps | R30 |
+| SLVT share | at most 35% | tile 0.3%, top 1.2% | tile 0.3%, top 1.3% | R30 (`scripts/check_targets.tcl`) |
+| B0 instances touched | at most 8% of A0's | | tile 3.02%, top 5.43% | R30 |
+| B0 hold cells | under 10% of cell area | | tile 3.90%, top 2.30% | R30 |
+| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile | 54% as synthesized (R14); routed tile 58.0%, top 23.6% | routed tile 58.7%, top 24.0% | R30 (`scripts/check_targets.tcl`) |
 | Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | frozen | R15, R23 |
-| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R26 |
+| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R30 |
 | Top channels | at most 12 um | 10.26 um | frozen | R15 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.42%, top 1.89%, together 2.22% (VDD) and 2.25% (VSS) | tile 0.42%, top 1.89% (`signoff`; not added together) | R26 (`scripts/ir_total.py` for A0) |
-| Power at the workload | | tile 60.8 mW, block 266.4 mW | tile 61.0 mW, block 267.3 mW | R26 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.42%, top 1.89%, together 2.22% (VDD) and 2.25% (VSS) | tile 0.42%, top 1.89%, together 2.23% (VDD) and 2.29% (VSS) | R30 (`signoff`, and `scripts/ir_total.py` for the sums) |
+| Power at the workload | | tile 60.8 mW, block 266.4 mW | tile 60.9 mW, block 267.2 mW | R30 |
 
-A0 figures are from R26, which repeated R23 to the last digit. B0 figures are from
-R26's release runs on the B0 databases, recorded in `runs/r25_b0.rst`.
+The figures of the rows marked R30 are from the release run R30, whose A0
+repeated R26 and R23 to the last digit.
 
 Setup figures are at SS, 0.63 V, 100 C with 30 ps of setup uncertainty and 5%
 OCV derates, from `signoff`'s own extraction.
@@ -134,9 +140,9 @@ with three planted gaps in the parasitics and a skewed tile clock), the B0
 frozen check on a moved macro and a cut strap, the spacing check of the
 non-default rules on a wire laid at the layer's spacing beside a net with a
 double-spacing rule (`tests/cases/ndr_spacing`), and the hand-off check on
-eleven planted faults. It takes about 16 minutes on 15 cores and ends with a
-line such as `23 passed, 0 failed`, after the number of open steps, which was
-0 in the last run.
+eleven planted faults. It takes about 20 minutes on 15 cores and ends with a
+line such as `25 passed, 0 failed`, after the number of open steps, which was
+0 in the last run (on 156ba74, beside two `signoff` runs).
 
 ## Build
 
@@ -169,9 +175,9 @@ beside the cluster's B0 ECO, and on `signoff/prop_cluster_b0.toml`. `RELEASE=1`
 makes each of them a release run (`--release`), which compares the figures with
 `runs/signoff.csv`, and `RECORD=1` renews that file instead. The checks of the
 project's own below cover what the command does not, and the last step writes
-the hand-off views. From a clean checkout the whole run, A0 and B0, took 160
-minutes on 15 cores (run R26, which shared the machine with a CI run and two
-`signoff` runs for part of that time); A0 alone took 88 minutes (run R23).
+the hand-off views. From a clean checkout the whole run, A0 and B0, took 161
+minutes on 15 cores (run R30, which had the machine to itself but for a CI run
+in its last two minutes); A0 alone took 88 minutes (run R23).
 
 | Script | Check |
 |---|---|
