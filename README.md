@@ -55,8 +55,19 @@ were renewed from R30's B0 databases by two runs with `--record` (`SIGNOFF PASS
 prop_tile_b0: 29 passed` and `SIGNOFF PASS prop_cluster_b0: 30 passed`). The A0
 rows are R23's, equal to R26's and R30's.
 
-Other open items: the SRAM macros have only a typical view, so their timing
-carries a 10% derate and every figure that depends on them is an estimate. The
+Closed in release 1.1: rows B0-1 to B0-7 of `doc/design_review.rst` (B0 keeps
+A0's clock wires and their spacing, the touched tables are committed, scan
+flush, four-state, clock slew and IR total run on B0, the reference-register
+difference is explained in `doc/integration.rst`, slew repair upsizes first,
+and the routed utilization is reported).
+
+Open items: the top's B0 slew target of 60 ps touches about three times the
+instances of 65 ps, and a repair round after routing that would allow 65 ps was
+not built. The ECO's spacing obstructions and `check_ndr_spacing.tcl` cover M3
+and above, not M1 and M2. The B0 limits files restate the locked A0 limits
+with the two B0 figures changed and are not themselves locked. The SRAM macros
+have only a typical view, so their timing carries a 10% derate and every figure
+that depends on them is an estimate. The
 top's DRC deck is run by `signoff` on a sample of its windows. The tile's setup
 margin in A0 is +1.8 ps, on a `scan_in` to SI path. `signoff/pending` is empty.
 
