@@ -1,13 +1,29 @@
 # prop_cluster implementation
 
 LEVEL ?= prop_tile
-PROP_MECHANISMS ?= 2
 NUM_THREADS ?= 4
 RTL_DIR ?= rtl
+
+# The product: a0 is the released configuration at two relaxation mechanisms, m3 the derivative at
+# three. Each product has its own build folders, and the derivative's settings add to the level's
+# own in flow/settings/LEVEL_PRODUCT.tcl. The derivative takes B0's corrected margins from the start.
+PRODUCT ?= a0
+ifeq ($(PRODUCT),a0)
+PROP_MECHANISMS ?= 2
 BUILD_ROOT ?= build
+PRODUCT_SETTINGS :=
+FLOW_SDC := constraints/$(LEVEL).flow.sdc
+else ifeq ($(PRODUCT),m3)
+PROP_MECHANISMS := 3
+BUILD_ROOT ?= build/m3
+PRODUCT_SETTINGS := flow/settings/$(LEVEL)_m3.tcl
+FLOW_SDC := constraints/$(LEVEL).flow.b0.sdc
+else
+$(error PRODUCT is a0 or m3, not $(PRODUCT))
+endif
 
 export FLOW_HOME ?= /opt/orfs/flow
-export LEVEL PROP_MECHANISMS NUM_THREADS
+export LEVEL PRODUCT PROP_MECHANISMS NUM_THREADS PRODUCT_SETTINGS
 
 BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 BLOCK_VIEW_DIR := $(BUILD_ROOT)/prop_tile
@@ -16,10 +32,9 @@ GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 ECO_SWAP_SCRIPT ?= $(wildcard flow/eco_swap_$(LEVEL).tcl)
 export BUILD_DIR BLOCK_VIEW_DIR RTL_FILES MACRO_NAMES BLOCK_NAMES
 
-FLOW_SDC := constraints/$(LEVEL).flow.sdc
 export FLOW_SDC
 
-SETTINGS := flow/kit.tcl flow/settings/outline.tcl flow/settings/$(LEVEL).tcl flow/$(LEVEL).mk
+SETTINGS := flow/kit.tcl flow/settings/outline.tcl flow/settings/$(LEVEL).tcl $(PRODUCT_SETTINGS) flow/$(LEVEL).mk
 SESSION := flow/open.tcl $(SETTINGS) $(FLOW_SDC)
 STAMP := flow/stamp.sh
 STAMPS := $(BUILD_DIR)/stamps

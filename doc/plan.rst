@@ -509,3 +509,133 @@ keeps every other wire and via of A0. The clock nets' double spacing
 (non-default rules) holds for the wires that B0 lays beside them, as it did in
 A0, so that their capacitance, and with it the arrival at each tile's clock
 pin, stays as in A0.
+
+Derivative at three mechanisms
+------------------------------
+
+The derivative is the same RTL built with ``MECHANISMS`` = 3 (``make
+PRODUCT=m3``, into ``build/m3``). Each tile then carries r2 in bits 99:80 of the
+word, a third coefficient pair in each Q-class entry, two more multipliers and a
+fourth center-delay macro, so the block holds 4 x 6 + 2 = 26 SRAMs. Its clocks,
+modes, ports, pin order, budgets and layers are those of the released product.
+It is held from the start to the figures of the B0 stepping, 10 ps of hold
+uncertainty and 75 ps of data transition, so its sign-off modes and its flow read
+the B0 mode constraints, and its flow repairs data nets to 60 ps in the tile and
+52 ps at the top, the released ratios applied to 75 ps. It is a full build, not an
+ECO: its sign-off configurations (``signoff/prop_tile_m3.toml`` and
+``signoff/prop_cluster_m3.toml``) have no frozen start and their own limits. The
+word layout and the register map are those of *Interface of prop_cluster* at any
+``MECHANISMS``, where r2 already has bits 99:80 and each Q-class entry an index
+per mechanism.
+
+Tile outline
+~~~~~~~~~~~~
+
+Synthesis at 3 mechanisms gives 30,036 cells and 4,171 um² of cells, against
+23,213 cells and 3,253 um² at 2 (run R31). The six macros cover
+6 x 280.9 = 1,685.4 um². At 54% with the macros counted, as in the released
+tile, the core needs about 10,900 um², and the block equation of the tile
+section gives::
+
+    (88 + 4*W) / (12 + H) = 3.2        W * H = 10,900 um²
+
+that is H = 124.4 um and W = 87.6 um. On the row and site grid the floorplan
+makes a core of 87.264 x 125.010 um and a die of 87.264 x 129.330 um (run R31).
+As in the released tile, the 54% counts the synthesized cells. Repair, the tree
+and hold buffers add to it, more so at 60 ps and 10 ps, and the placed and routed
+utilization is recorded in the run table.
+
+The macros are arranged by the data flow. The window macros are read at the
+arriving cell's row and feed the stencil, so they stay on the west edge. The
+center delay is written at the tile input and read by the memory-variable and
+pressure updates, so its macros belong on the east edge with their pins facing
+the update. Only three of them fit there: four stack to 134.4 um, and a tile that
+tall would be 78 um wide and give a block of about 2.7:1. The fourth macro
+therefore stands on the west edge under the two windows, which also stack to
+three macros (100.8 um of 125.0 um). It is the macro that holds word bits 255:192.
+At 3 mechanisms a word carries 202 bits, so this macro has 10 live data bits and
+54 constant ones, and only those 10 read bits cross the tile to the update. Any
+other choice would send 64 bits across.
+
+Block outline
+~~~~~~~~~~~~~
+
+The tiles stand on the same grid, 12.288 um above the die's south edge, so the
+core is 141.48 um tall and the die 145.80 um. At 3.2:1 the die is about 466.6 um
+wide. After four tiles, three channels and the 18 um east strip the west region
+takes the rest, about 69 um, which is close to the released 69.1 um. The tile
+pitch is about 97.5 um, so the channels stay at 10.2 um, under the 12 um
+allowed. The die is then about 68,000 um², 20% above the released 56,584 um².
+
+The top's own logic grows only in the register file, which holds 8 x 32 more
+bits of Q-class table (about 300 flops and their read multiplexer). Its ceiling
+of 30,000 cells leaves room.
+
+Pins and clock
+~~~~~~~~~~~~~~
+
+The pin sides and order are those of the released tile. The chain pins span
+about 80 um in the middle of the 129.3 um west and east edges, on M6 over the
+macro stacks and on M4 above them. The injection, clock and test pins stay on
+the south edge.
+
+The tile clock pins hang on the H-tree of the released top: a head at the middle
+of the tiles, a branch to the middle of each pair and a leaf under each pin. With
+the pitch of 97.5 um each branch runs 97.5 um and each leaf 48.7 um. The flow
+cuts both into stages of at most 50 um, so that each branch gets two buffers and
+each leaf one, the shape of the released tree, where a 45 um stage cut its
+87.3 um branches and 43.6 um leaves the same way. A single 97.5 um stage would
+read about 63 ps of slew on the flow's clock wire estimate alone. The four pins
+must still be within 10 ps of each other at every corner, and the top's
+registers are balanced to the tiles' internal registers from the routed tile's
+own views.
+
+Power
+~~~~~
+
+The grid of the tile and of the top is unchanged in pitch and width. The tile's
+drop comes mostly from the macros' M4 pins, each drawing about 4 mA at the slow
+corner's supply under its own dense M5 straps (2.5 mW, an estimate of the
+specification). The released tile dropped 0.42% of its 0.5% (run R30). The
+taller straps are 8% longer, and a drop that grows with the square of the length
+would reach 0.49%, so the tile's drop has almost no margin and is read on the
+first routed tile. If it is over the share, the west stack, which now carries
+three macros, gets denser M5 straps.
+
+The top carries 10 mW more from the four new macros, 68 mW of macros in all, and
+the tiles' logic grows by 28%. The bump grid stays at 40 um, which gives the
+wider die one more column of bumps, about 10% more, so the current per bump
+rises by about 7 to 16% and the top's drop from the released 1.89% to about 2.0
+to 2.2% (estimate) of its 2.5%. The bump points are written again from the
+derivative's database.
+
+Latency and budgets
+~~~~~~~~~~~~~~~~~~~
+
+The pipeline does not change with ``MECHANISMS``, so a tile still presents a cell
+272 cycles after it takes it and the block 1,094 cycles port to port, against 275
+and 1,106. The third mechanism adds one multiplier pair beside the other two and
+one more input to the sum of the memory variables, in a carry-save tree that
+takes it without another level of full adders in most bit positions. Global
+placement of the derivative's tile read +38.7 ps of setup at the slow corner
+(run R31). The spare three cycles a tile would take one more register stage if a
+later run needs it. The tile budgets stand (350 ps in and 0 ps minimum in, 600 ps out and -30 ps
+minimum out), so
+each hop across a 10.2 um channel keeps the released 37 ps at SS for wire and
+skew and 30 ps of hold margin at FF, now on top of 10 ps of uncertainty. The
+south-channel paths to tile 3 lengthen by three times the 10 um of extra pitch,
+about 30 um, and still pass a register beside each tile. The east output path
+from tile 3 through the output stage to the east port keeps its 18 um strip and
+its 470 ps budget.
+
+On a hop between tile 1 and tile 2, whose clocks part at the head of the tree,
+the 37 ps go to the 10 ps between the pins, about 16 ps of derate on the 160 ps
+of tree that the two paths do not share, and about 7.5 ps for the channel wire
+and the wire over the receiving tile's macro stack (about 4 fF, which the tile's
+4 fF output load stands for). That leaves a few ps, so flat timing at the slow
+corner must show every hop met.
+
+The fourth center-delay macro sends its 10 read bits about 70 um across the tile
+to the update. Its clock-to-output is the typical-only figure of the kit's fake
+macro (218 ps), derated by 10% each way, so that path's slack is an estimate
+and is read in the run record.

@@ -6,7 +6,7 @@ HANDOFF_THREADS := 4
 HANDOFF := HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
   bash scripts/handoff/views.sh
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-compare
+.PHONY: handoff handoff-a0 handoff-b0 handoff-compare handoff-m3
 
 handoff: handoff-a0 handoff-b0
 	@$(MAKE) --no-print-directory handoff-compare
@@ -28,3 +28,8 @@ handoff-compare:
 	  echo "[handoff] FAILED: the tile pin order of B0 differs from A0, or a revision is missing"; \
 	  exit 1; \
 	fi
+
+# The derivative at three mechanisms, from its own build folders and B0's constraints
+# Its tile has pins of its own, so its pin order is written and checked but not compared with A0.
+handoff-m3:
+	@$(HANDOFF) M3 build/m3/prop_tile build/m3/prop_cluster .b0

@@ -4,6 +4,10 @@ yosys -import
 set flow_dir [file dirname [info script]]
 source $flow_dir/kit.tcl
 source $flow_dir/settings/$::env(LEVEL).tcl
+# The derivative's settings add to the level's own
+if {[info exists ::env(PRODUCT_SETTINGS)] && $::env(PRODUCT_SETTINGS) ne ""} {
+  source $::env(PRODUCT_SETTINGS)
+}
 
 set build_dir $::env(BUILD_DIR)
 set object_dir $build_dir/objects

@@ -59,6 +59,9 @@ if {![file exists $odb_file] || ![file exists $settings_file]} {
 }
 read_db $odb_file
 source $settings_file
+if {[info exists ::env(PRODUCT_SETTINGS)] && $::env(PRODUCT_SETTINGS) ne ""} {
+  source $::env(PRODUCT_SETTINGS)
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
