@@ -58,7 +58,8 @@
       "+test=cfg_rst_sweep",
       "+test=resets +seed=3",
       "+test=enable",
-      "+test=abandon"
+      "+test=abandon",
+      "+test=qtable"
     ],
     "defines": {
       "PROP_MECHANISMS": "3"

@@ -37,6 +37,7 @@
       "+test=saturate",
       "+test=classes",
       "+test=inject",
+      "+test=late_pair",
       "+test=config",
       "+test=reset +seed=3",
       "+test=vectors"

@@ -119,9 +119,9 @@ class Tile:
         self.events = []
 
     def write_config(self, addr, data):
-        mechanism = addr & 3
-        if mechanism < self.mechanisms:
-            self.qtable[(addr >> 2) & 0x1F] = data & 0xFFFFFFFF
+        # Bits 4:2 of the address give the class and bits 1:0 the mechanism
+        if (addr & 3) < self.mechanisms:
+            self.qtable[addr & 0x1F] = data & 0xFFFFFFFF
 
     def push_entry(self, entry):
         self.queue.append(entry)

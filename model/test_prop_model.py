@@ -1,5 +1,6 @@
 """Propagator model checks"""
 
+import argparse
 import sys
 from pathlib import Path
 
@@ -12,6 +13,8 @@ import prop_model as pm
 # v2 = 24576 gives c = 8192, so the update term is S / 32
 V2_EIGHTH = 24576
 
+MECHANISMS = 2
+
 
 def impulse_strip(columns, centre, amplitude, v2=V2_EIGHTH):
     def fields(c, y):
@@ -22,7 +25,7 @@ def impulse_strip(columns, centre, amplitude, v2=V2_EIGHTH):
 
 def released(cells, entries=(), qtable=None):
     pad_strip = pm.strip_cells(3, None, pad=True)
-    outputs, tile = pm.run_tile(cells + pad_strip, list(entries), qtable or [0] * 32)
+    outputs, tile = pm.run_tile(cells + pad_strip, list(entries), qtable or [0] * 32, MECHANISMS)
     by_index = {k: pm.unpack(word) for k, _, pad, word in outputs if not pad}
     return by_index, tile
 
@@ -121,8 +124,54 @@ def test_injection_matching():
     assert [kind for _, kind in tile.events] == ["match", "retire", "retire", "match", "late", "match"]
 
 
+def test_mechanisms():
+    print(f"checking the memory variables with MECHANISMS = {MECHANISMS}")
+
+    # Class 1 has a different pair for each mechanism
+    qtable = [0] * 32
+    qtable[4] = 0x8000
+    qtable[5] = (-1000 & 0xFFFF) << 16
+    qtable[6] = 16 << 16 | 0x4000
+
+    def fields(c, y):
+        return pm.pack(1000 if y == 64 else 0, 0, [65536, 7, -65536], V2_EIGHTH, 1)
+
+    cells, _ = released(pm.strip_cells(1, fields), qtable=qtable)
+    centre = cells[64]
+
+    # S = -60000 at the centre, and 16*a*r / 2**20 is a/2**16 times r
+    # r0: 0.5 * 65536 = 32768
+    # r1: -1000 * -60000 / 2**20 = 57.2, rounded down
+    # r2: 0.25 * -65536 + 16 * -60000 / 2**20 = -16384.9, rounded down
+    built = [32768, 57, -16385][:MECHANISMS]
+    assert centre["r"] == built + [0] * (3 - MECHANISMS)
+
+    # p = 2000 + (S + 12*R) / 32
+    assert centre["p"] == 2000 + (-60000 + 12 * sum(built)) // 32
+    assert centre["p"] == {1: 12413, 2: 12434, 3: 6290}[MECHANISMS]
+    assert centre["q"] == 1
+
+
+def test_table_writes():
+    print(f"checking table writes with MECHANISMS = {MECHANISMS}")
+    tile = pm.Tile(MECHANISMS)
+    cluster = pm.Cluster(MECHANISMS)
+    for index in range(32):
+        tile.write_config(index, 0x100 + index)
+        cluster.write_qtable(index, 0x200 + index)
+
+    # Only built mechanisms take a write
+    for index in range(32):
+        built = index % 4 < MECHANISMS
+        assert tile.qtable[index] == (0x100 + index if built else 0)
+        assert cluster.qtable[index] == (0x200 + index if built else 0)
+
+
 if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Check the propagator model")
+    parser.add_argument("--mechanisms", type=int, choices=(1, 2, 3), default=MECHANISMS)
+    MECHANISMS = parser.parse_args().mechanisms
     for name, function in list(globals().items()):
         if name.startswith("test_"):
             function()
-    print("model checks passed")
+    print(f"model checks passed with MECHANISMS = {MECHANISMS}")

@@ -177,6 +177,7 @@ module prop_cluster_tb;
   int measure_last;
   int measure_latency;
   int last_latency;
+  int memory_active [3];
   int vector_index;
   bit vector_active;
   logic [127:0] vector_out [8192];
@@ -277,6 +278,7 @@ module prop_cluster_tb;
       word[39:20] = random_field(profile);
       word[59:40] = random_field(profile);
       word[79:60] = random_field(profile);
+      if (MECHANISMS > 2) word[99:80] = random_field(profile);
       if (profile == PROFILE_EXTREME && random_range(0, 1) == 1) word[115:100] = 16'hFFFF;
       return word;
     endfunction
@@ -483,6 +485,7 @@ module prop_cluster_tb;
         if (out_data !== expected)
           fail($sformatf("cell %0d of its strip: out_data %h, expected %h", model_position(seq_index[j]),
                          out_data, expected));
+        for (int l = 0; l < 3; l++) if (expected[40 + 20 * l +: 20] != '0) memory_active[l]++;
         if (vector_active) begin
           if (out_data !== vector_out[vector_index])
             fail($sformatf("vector output %0d: out_data %h, file %h", vector_index, out_data,
@@ -924,6 +927,12 @@ module prop_cluster_tb;
       reg_expect(REG_ID, ID_VALUE, "ID after reset");
     endtask
 
+    // Fail a test in which a built mechanism's memory variable stayed zero, which would hide its errors
+    static function void check_memory_active();
+      for (int l = 0; l < MECHANISMS; l++)
+        if (memory_active[l] == 0) fail($sformatf("r%0d was zero in every output cell", l));
+    endfunction
+
     // Finish with the verdict as the last line
     static task finish_run();
       wait_cycles(20);
@@ -933,18 +942,23 @@ module prop_cluster_tb;
       $finish;
     endtask
 
-    
+    // Sustained gap-free passes with the figures
     static task test_workload();
+      int throughput;
       configure(PROFILE_MIXED, 16);
       enable_cluster();
       measure = 1'b1;
       run_pass(6, 16, DENSITY_SPARSE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
       wait_drained(6000);
       measure = 1'b0;
+      throughput = measure_cells * 1000 / (measure_last - measure_first + 1);
       $display("FIGURE latency_cycles %0d", measure_latency);
-      $display("FIGURE cells_per_kcycle %0d", measure_cells * 1000 / (measure_last - measure_first + 1));
+      $display("FIGURE cells_per_kcycle %0d", throughput);
       if (measure_cells != 6 * 2048) fail($sformatf("workload counted %0d output cells", measure_cells));
       if (measure_latency > LATENCY_TARGET) fail("latency above 1,106 cycles");
+      if (measure_latency != PORT_LATENCY) fail($sformatf("latency %0d cycles, expected %0d", measure_latency, PORT_LATENCY));
+      if (throughput != 1000) fail($sformatf("%0d cells per 1,000 cycles from a gap-free stream", throughput));
+      check_memory_active();
       disable_cluster();
       check_registers("after the workload", 1'b0);
     endtask
@@ -966,11 +980,11 @@ module prop_cluster_tb;
 
       // Read the case
       for (int i = 0; i < 16; i++) vector_params[i] = '0;
-      $readmemh("tests/cases/cluster_params.hex", vector_params);
-      $readmemh("tests/cases/cluster_in.hex", vector_in);
-      $readmemh("tests/cases/cluster_inj.hex", vector_inj);
-      $readmemh("tests/cases/cluster_qtable.hex", vector_qtable);
-      $readmemh("tests/cases/cluster_out.hex", vector_out);
+      $readmemh(ref_case_file("cluster_params.hex"), vector_params);
+      $readmemh(ref_case_file("cluster_in.hex"), vector_in);
+      $readmemh(ref_case_file("cluster_inj.hex"), vector_inj);
+      $readmemh(ref_case_file("cluster_qtable.hex"), vector_qtable);
+      $readmemh(ref_case_file("cluster_out.hex"), vector_out);
       columns = int'(vector_params[1]);
       cell_count = int'(vector_params[3]);
       word_count = int'(vector_params[4]);
@@ -1030,8 +1044,33 @@ module prop_cluster_tb;
       vector_active = 1'b0;
       if (vector_index != out_count) fail($sformatf("%0d of %0d vector outputs seen", vector_index, out_count));
       note($sformatf("vector case: %0d outputs compared", vector_index));
+      check_memory_active();
       disable_cluster();
       check_registers("after the vector case", 1'b1);
+    endtask
+
+    // Send one strip of four columns with every class in it, and drain it
+    static task table_strip(input string what);
+      enable_cluster();
+      run_pass(1, 4, DENSITY_NONE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
+      wait_drained(4000);
+      disable_cluster();
+      note($sformatf("strip drained with the %s", what));
+    endtask
+
+    // The other tests load the table from entry 0 up, which hides a write that also lands on another mechanism
+    // of its class whenever that mechanism is written last. Load it from entry 31 down, then rewrite one
+    // mechanism of every class at a time, with a strip after each.
+    static task test_qtable();
+      write_strip_columns(4);
+      for (int i = 31; i >= 0; i--) write_qtable(i, random32());
+      table_strip("table loaded from entry 31 down");
+      for (int m = 0; m < 4; m++) begin
+        for (int c = 0; c < 8; c++) write_qtable(4 * c + m, random32());
+        table_strip($sformatf("mechanism %0d rewritten in every class", m));
+      end
+      check_memory_active();
+      check_registers("after the table loads", 1'b1);
     endtask
 
     // Register map, write rules and a saturating pass
@@ -2236,6 +2275,7 @@ module prop_cluster_tb;
     group_count = 0;
     measure = 1'b0;
     measure_cells = 0;
+    memory_active = '{0, 0, 0};
     vector_active = 1'b0;
     vector_index = 0;
     inj_idle_percent = 0;
@@ -2254,7 +2294,7 @@ module prop_cluster_tb;
     bench::start_up();
     case (test_name)
       "workload", "vectors", "enable": max_cycles = 40000;
-      "registers", "drain", "capacity", "resets", "abandon": max_cycles = 70000;
+      "registers", "drain", "capacity", "resets", "abandon", "qtable": max_cycles = 70000;
       "cfg_rst_sweep": max_cycles = 120000;
       "rst_sweep": max_cycles = 160000;
       default: max_cycles = 200000;
@@ -2271,6 +2311,7 @@ module prop_cluster_tb;
       "resets": bench::test_resets();
       "enable": bench::test_enable();
       "abandon": bench::test_abandon();
+      "qtable": bench::test_qtable();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();

@@ -107,6 +107,12 @@ package prop_ref_pkg;
     return ref_sat20((longint'(amp) * longint'({1'b0, scale})) >>> 12);
   endfunction
 
+  // Vector case file of this build, in its own folder for a build other than two mechanisms
+  function automatic string ref_case_file(input string name);
+    if (prop_pkg::MECHANISMS == 2) return {"tests/cases/", name};
+    return $sformatf("tests/cases/m%0d/%s", prop_pkg::MECHANISMS, name);
+  endfunction
+
   // Cell inside the strip
   function automatic bit ref_in_strip(input int col, input int row, input int columns);
     return col >= 0 && col < columns && row >= 0 && row < 128;

@@ -178,6 +178,9 @@ module prop_tile_tb;
   longint first_output_cycle;
   longint last_output_cycle;
 
+  // Real output cells with a nonzero memory variable, by mechanism
+  int memory_active [3];
+
   // Vector case
   bit vector_check;
   int vector_index;
@@ -376,6 +379,8 @@ module prop_tile_tb;
     if (expected.size() > 0 && expected[0].due < cycle) bench_error("an expected output was skipped");
     if (expected.size() == 0 || expected[0].due != cycle) begin
       if (out_valid !== 1'b0) mismatch($sformatf("out_valid is %b with no cell due", out_valid));
+      else if (out_sof !== 1'b0 || out_pad !== 1'b0)
+        mismatch($sformatf("out_sof %b and out_pad %b with no cell due", out_sof, out_pad));
       return;
     end
 
@@ -391,6 +396,7 @@ module prop_tile_tb;
     if (out_sof !== item.sof) mismatch($sformatf("out_sof %b for %s", out_sof, where));
     if (out_pad !== item.pad) mismatch($sformatf("out_pad %b for %s", out_pad, where));
     if (out_data !== item.data) mismatch({"out_data of ", where, field_report(out_data, item.data)});
+    for (int l = 0; l < 3; l++) if (!item.pad && item.data[40 + 20 * l +: 20] != '0) memory_active[l]++;
 
     // Compare with the generated case as well
     if (vector_check) begin
@@ -708,12 +714,17 @@ module prop_tile_tb;
     if (late_seen != late_events) mismatch($sformatf("%0d inj_late pulses for %0d late entries", late_seen, late_events));
     if (spent - ready_seen != queued.size())
       mismatch($sformatf("%0d credits out with %0d entries held in the queue", spent - ready_seen, queued.size()));
+
+    // A built mechanism whose memory variable stayed zero was not tested
+    for (int l = 0; l < MECHANISMS; l++)
+      if (memory_active[l] == 0) mismatch($sformatf("r%0d was zero in every real output cell", l));
     $display("cells %0d, outputs %0d, matches %0d, late %0d, credit pulses %0d", taken, outputs_seen,
              match_events, late_events, ready_seen);
   endtask
 
   // Sustained gap-free stream with the figures
   task automatic test_workload();
+    int throughput;
     load_table(MODE_SMALL);
     for (int strip = 0; strip < 3; strip++) begin
       $display("workload: strip %0d of 3", strip + 1);
@@ -721,8 +732,10 @@ module prop_tile_tb;
     end
     flush();
     $display("FIGURE latency_cycles %0d", max_latency);
-    $display("FIGURE cells_per_kcycle %0d", outputs_seen * 1000 / int'(last_output_cycle - first_output_cycle + 1));
+    throughput = outputs_seen * 1000 / int'(last_output_cycle - first_output_cycle + 1);
+    $display("FIGURE cells_per_kcycle %0d", throughput);
     if (max_latency != ALIGN + LATENCY) mismatch($sformatf("latency %0d cycles, expected %0d", max_latency, ALIGN + LATENCY));
+    if (throughput != 1000) mismatch($sformatf("%0d cells per 1,000 cycles from a gap-free stream", throughput));
   endtask
 
   // Random strips with random gaps
@@ -883,6 +896,40 @@ module prop_tile_tb;
       mismatch($sformatf("directed case gave %0d late entries and %0d matches, expected 3 and 16", late_events, match_events));
   endtask
 
+  // Drive a three-column strip that waits before it updates one cell, and send two entries
+  // during the wait, so that both queue slots are full when that cell is handled
+  task automatic paired_strip(int segment, int position, int first_segment, int first_position, int after = -1);
+    for (int index = 0; index < 3 * ROWS; index++) begin
+      if (index == position + ALIGN) begin
+        idle(LATENCY + 10);
+        queue_entry(first_segment, first_position, random_field(MODE_SMALL));
+        queue_entry(segment, position, random_field(MODE_SMALL));
+        if (after >= 0) queue_entry(segment, after, random_field(MODE_SMALL));
+        queue_end(segment);
+        idle(10);
+      end
+      tick(1'b1, index == 0, 1'b0, make_word(MODE_RANDOM, index / ROWS, index % ROWS));
+    end
+  endtask
+
+  // Only a retired end marker lets the entry behind it be handled in the same cycle. Behind a
+  // late entry it waits for the next cell, so an entry for the cell at hand is late as well.
+  task automatic test_late_pair();
+    load_table(MODE_RANDOM);
+    queue_end(0);
+    send_strip(1, MODE_RANDOM, 0);
+
+    $display("late_pair: an entry of another segment ahead of one for the same cell");
+    paired_strip(1, 70, 0, 5);
+
+    $display("late_pair: an entry behind the cell ahead of one for the same cell");
+    paired_strip(2, 90, 2, 20, 200);
+    flush();
+
+    if (late_events != 4 || match_events != 1)
+      mismatch($sformatf("directed case gave %0d late entries and %0d matches, expected 4 and 1", late_events, match_events));
+  endtask
+
   // Configuration writes and their forwarding
   task automatic test_config();
     $display("config: forwarding of random writes");
@@ -958,11 +1005,11 @@ module prop_tile_tb;
     int cells;
     int entries;
     int outputs;
-    $readmemh("tests/cases/tile_params.hex", vector_params);
-    $readmemh("tests/cases/tile_in.hex", vector_in);
-    $readmemh("tests/cases/tile_out.hex", vector_out);
-    $readmemh("tests/cases/tile_inj.hex", vector_inj);
-    $readmemh("tests/cases/tile_qtable.hex", vector_qtable);
+    $readmemh(ref_case_file("tile_params.hex"), vector_params);
+    $readmemh(ref_case_file("tile_in.hex"), vector_in);
+    $readmemh(ref_case_file("tile_out.hex"), vector_out);
+    $readmemh(ref_case_file("tile_inj.hex"), vector_inj);
+    $readmemh(ref_case_file("tile_qtable.hex"), vector_qtable);
     if (int'(vector_params[0]) != MECHANISMS) bench_error("the case was generated for another MECHANISMS");
     cells = int'(vector_params[1]);
     entries = int'(vector_params[2]);
@@ -1018,6 +1065,7 @@ module prop_tile_tb;
     spent = 0;
     outputs_seen = 0;
     max_latency = 0;
+    memory_active = '{0, 0, 0};
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1032,6 +1080,7 @@ module prop_tile_tb;
       "saturate": test_saturate();
       "classes": test_classes();
       "inject": test_inject();
+      "late_pair": test_late_pair();
       "config": test_config();
       "reset": test_reset();
       "vectors": test_vectors();
