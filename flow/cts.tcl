@@ -319,6 +319,15 @@ set_dont_use $hold_cells
 detailed_placement
 estimate_parasitics -placement
 
+# Repair the slew that the delay cells leave, where the level asks for it
+# A delay cell drives its net weakly, and at a 75 ps limit their outputs read up to 110 ps after
+# extraction (first pass of the derivative's tile, R32).
+if {[info exists repair_design_after_hold] && $repair_design_after_hold} {
+  repair_design
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Mend the hold misses that repair leaves
 # A chain head whose clock comes late at the fast corner and early at the slow one has a narrow
 # window at its scan_in port, and repair_timing gives up on it (RSZ-0064). One small delay cell
@@ -327,7 +336,13 @@ estimate_parasitics -placement
 # corner has the narrower window. Extraction after routing read such endpoints up to 6 ps worse
 # than the estimates here, so they are mended to 5 ps.
 set mend_margin [expr {[info exists hold_mend_margin_ps] ? $hold_mend_margin_ps : 5}]
-for {set round 1} {$round <= 3} {incr round} {
+if {![info exists hold_mend_cell]} {
+  set hold_mend_cell [lindex $hold_cells 0]
+}
+if {![info exists hold_mend_rounds]} {
+  set hold_mend_rounds 3
+}
+for {set round 1} {$round <= $hold_mend_rounds} {incr round} {
   set misses [dict create]
   foreach scene {fast slow} {
     foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $mend_margin -group_path_count 50 \
@@ -344,7 +359,7 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {name miss} $misses {
     utl::info FLW 95 [format "Round %d, delay cell before %s (hold slack %.1f ps at %s)" $round $name \
       [lindex $miss 1] [lindex $miss 0]]
-    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [sta::find_pin $name] \
+    insert_buffer -buffer_cell $hold_mend_cell -load_pins [sta::find_pin $name] \
       -buffer_name hold_mend_${round}_[incr mended] -net_name hold_mend_net_${round}_$mended
   }
   detailed_placement

@@ -35,11 +35,17 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
 set touched {}
 set count 0
+set eco_cell [expr {[info exists hold_mend_cell] ? $hold_mend_cell : [lindex $hold_cells 0]}]
 dict for {pin values} $eco_targets {
   set sta_pin [sta::find_pin $pin]
   lappend touched [[sta::sta_to_db_net [get_nets -of_objects $sta_pin]] getName]
-  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $sta_pin \
+  insert_buffer -buffer_cell $eco_cell -load_pins $sta_pin \
     -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+
+  # Stand the delay cell beside its load, so that its weak output drives a short wire
+  set inst [$block findInst eco_hold_$count]
+  lassign [[sta::sta_to_db_pin $sta_pin] getAvgXY] found x y
+  $inst setLocation $x $y
   lappend touched eco_hold_net_$count
   incr count
 }

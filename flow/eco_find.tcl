@@ -32,7 +32,8 @@ foreach miss $misses {
   if {[dict exists $targets $pin]} {
     continue
   }
-  set setup [sta::time_sta_ui [get_property [sta::find_pin $pin] slack_max]]
+  set setup_paths [find_timing_paths -path_delay max -scenes slow -to [sta::find_pin $pin] -group_path_count 1]
+  set setup [expr {[llength $setup_paths] ? [sta::time_sta_ui [[lindex $setup_paths 0] slack]] : 1e9}]
   if {$setup < $eco_setup_room_ps} {
     puts $channel [format "left %s: hold %.1f ps at %s, setup %.1f ps" $pin $hold $scene $setup]
     continue

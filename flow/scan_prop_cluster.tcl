@@ -192,6 +192,14 @@ for {set i 0} {$i < $chains} {incr i} {
 
 # Stitch chain 4 through the cfg_clk flops
 set flops [nearest_walk $cfg_flops {*}[pin_centre [$block findBTerm "scan_in\[$chains\]"]]]
+
+# Move the last flop that is no synchronizer stage to the end of the walk
+# The walk follows placement, and in the derivative's first top it ended on a synchronizer (R33).
+set index [llength $flops]
+while {[incr index -1] > 0 && [string match -nocase *sync* [[lindex $flops $index] getName]]} {}
+if {$index < [llength $flops] - 1} {
+  set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+}
 set tail [[lindex $flops end] getName]
 if {[string match -nocase *sync* $tail]} {
   utl::error FLW 81 "Chain $chains would end on the synchronizer flop $tail"

@@ -2,6 +2,22 @@
 
 # Repair data nets against the corrected transition limit
 # The derivative is held from the start to 75 ps of data transition and 10 ps of hold uncertainty,
-# which its flow SDC carries. A0 repaired to 80 ps against 100, and the derivative keeps that
-# ratio: 60 ps against 75.
-set max_transition_ps 60
+# which its flow SDC carries. At 60 ps, the released ratio of 80 to 100, long nets such as the west
+# center-delay macro's read address and the outputs of delay cells read up to 124 ps after
+# extraction (R32), so the tile repairs to 55 ps, and again after hold repair.
+set max_transition_ps 55
+set repair_design_after_hold 1
+
+# Buffer the upper clock nets more often
+# The tile is 13% wider and 11% taller than the released one, and the register tree's upper nets
+# spanned up to 61 um, where the lockup latches that hang on them read 62 ps of clock slew at the
+# typical corner (R32).
+set clock_buffer_distance 15
+
+# Mend chain heads with SLVT delay cells
+# A chain head's window at scan_in is narrow, and with 10 ps of hold uncertainty four RVT delay
+# cells took 116 ps of setup at the slow corner for 46 ps at the fast one (R32). The SLVT cell keeps
+# about 1.7 times its fast-corner delay at the slow corner, against 2.0 to 2.5 for RVT, so the
+# same hold costs less setup. More rounds let it close without the ECO.
+set hold_mend_cell HB1xp67_ASAP7_75t_SL
+set hold_mend_rounds 5
