@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full build and sign-off of A0 and B0
+# Full build and sign-off of A0, B0 and the derivative
 
 cd "$(dirname "$0")/.."
 export NUM_THREADS=${NUM_THREADS:-8}
@@ -85,9 +85,89 @@ summarize() {
   echo "$passed passed, $(( ${#results[@]} - passed )) failed"
 }
 
+# Build and sign off the derivative at three mechanisms beside the released product
+# It runs in a shell of its own with its own build folders (build/m3) and thread count, and writes
+# its outcomes to a file that the summary reads.
+m3_threads=${M3_THREADS:-8}
+m3_results=$logs/m3_results.txt
+derivative() {
+  local m3=$build/m3
+  results=()
+  step m3_tile_build make finish PRODUCT=m3 LEVEL=prop_tile NUM_THREADS=$m3_threads &&
+    step m3_tile_views make abstract PRODUCT=m3 LEVEL=prop_tile NUM_THREADS=$m3_threads
+  local tile_built=$?
+  [ $tile_built -eq 0 ] && launch_signoff m3_tile_signoff signoff/prop_tile_m3.toml "$signoff_threads"
+  local cluster_built=1
+  if [ $tile_built -eq 0 ]; then
+    step m3_cluster_build make finish PRODUCT=m3 LEVEL=prop_cluster NUM_THREADS=$m3_threads \
+      BLOCK_VIEW_DIR=$m3/prop_tile
+    cluster_built=$?
+  else
+    not_run m3_cluster_build "the derivative's tile was not built"
+  fi
+  [ $cluster_built -eq 0 ] && launch_signoff m3_cluster_signoff signoff/prop_cluster_m3.toml "$signoff_threads"
+
+  # Run the project's own checks on the derivative, which reads B0's constraints
+  for level in prop_tile prop_cluster; do
+    if [ $tile_built -ne 0 ] || { [ $level = prop_cluster ] && [ $cluster_built -ne 0 ]; }; then
+      not_run "m3_${level}_checks" "the derivative's $level was not built"
+      continue
+    fi
+    local settings=flow/settings/${level}_m3.tcl
+    step "m3_${level}_targets" env LEVEL=$level ODB=$m3/$level/6_final.odb \
+      openroad -threads 4 -no_init -no_splash -exit scripts/check_targets.tcl
+    step "m3_${level}_floorplan" env LEVEL=$level PROP_MECHANISMS=3 PRODUCT_SETTINGS=$settings \
+      ODB=$m3/$level/6_final.odb openroad -threads 4 -no_init -no_splash -exit scripts/check_floorplan.tcl
+    step "m3_${level}_ndr_spacing" env ODB=$m3/$level/6_final.odb REPORT=$build/signoff/own/ndr_spacing_${level}_m3.rpt \
+      openroad -threads 4 -no_init -no_splash -exit scripts/check_ndr_spacing.tcl
+    step "m3_${level}_clock_slew" env LEVEL=$level REVISION=b0 BUILD_DIR=$m3/$level BLOCK_VIEW_DIR=$m3/prop_tile \
+      REPORT_DIR=$build/signoff/own/clock_slew_${level}_m3 sta -no_init -exit scripts/clock_slew.tcl
+    step "m3_${level}_scan_flush" env LEVEL=$level PROP_MECHANISMS=3 NETLIST=$m3/$level/6_final.v \
+      TILE_NETLIST=$m3/prop_tile/6_final.v WORK=$build/signoff/work/scan_${level}_m3 bash scripts/scan_flush.sh
+    step "m3_${level}_four_state" env LEVEL=$level PROP_MECHANISMS=3 NETLIST=$m3/$level/6_final.v \
+      TILE_NETLIST=$m3/prop_tile/6_final.v WORK=$build/signoff/work/four_state_${level}_m3 bash scripts/four_state.sh
+  done
+  if [ $cluster_built -eq 0 ]; then
+    for level in prop_tile prop_cluster; do
+      step "m3_${level}_flat_timing" env LEVEL=$level REVISION=b0 REPORT_DIR=$build/signoff/own/flat_timing_${level}_m3 \
+        TOP_NETLIST=$m3/prop_cluster/6_final.v TOP_SPEF=$m3/prop_cluster/6_final.spef \
+        TILE_NETLIST=$m3/prop_tile/6_final.v TILE_SPEF=$m3/prop_tile/6_final.spef \
+        sta -no_init -exit scripts/flat_timing.tcl
+    done
+  fi
+
+  # Collect the derivative's sign-off runs, then add up its drop
+  [ $tile_built -eq 0 ] && collect_signoff m3_tile_signoff
+  if [ $cluster_built -eq 0 ]; then
+    collect_signoff m3_cluster_signoff
+    step m3_ir_total python3 scripts/ir_total.py --tile $build/signoff/prop_tile_m3 --top $build/signoff/prop_cluster_m3
+    step m3_handoff make handoff-m3
+  else
+    not_run m3_ir_total "the derivative's sign-off runs were not made"
+  fi
+  printf '%s\n' "${results[@]}" > "$m3_results"
+}
+rm -f "$m3_results"
+echo "== derivative, in the background: make PRODUCT=m3, signoff/prop_*_m3.toml, own checks"
+derivative > "$logs/derivative.log" 2>&1 &
+derivative_job=$!
+
+# Wait for the derivative and add its outcomes
+finish_derivative() {
+  wait $derivative_job
+  echo "== derivative ended; its steps are in $logs/derivative.log"
+  if [ -f "$m3_results" ]; then
+    mapfile -t -O ${#results[@]} results < "$m3_results"
+    grep -q '^FAIL' "$m3_results" && status=1
+  else
+    results+=("FAIL derivative: no outcomes written")
+    status=1
+  fi
+}
+
 # Build the tile and its views
-step tile_build make finish LEVEL=prop_tile || { summarize; exit 1; }
-step tile_views make abstract LEVEL=prop_tile || { summarize; exit 1; }
+step tile_build make finish LEVEL=prop_tile || { finish_derivative; summarize; exit 1; }
+step tile_views make abstract LEVEL=prop_tile || { finish_derivative; summarize; exit 1; }
 
 # Sign off the tile and make its B0 ECO while the cluster is built
 # The tile's B0 ECO takes the same threads as a flow stage, and the make of the cluster names the
@@ -108,6 +188,7 @@ if [ $tile_b0_built -eq 0 ]; then
 fi
 if [ $cluster_built -ne 0 ]; then
   [ $tile_b0_built -eq 0 ] && collect_signoff tile_b0_signoff
+  finish_derivative
   summarize
   exit 1
 fi
@@ -209,5 +290,6 @@ if [ $cluster_b0_built -eq 0 ]; then
   step handoff make handoff
 fi
 
+finish_derivative
 summarize
 exit $status

@@ -96,16 +96,18 @@ step lock signoff lock
 launch tile_function signoff run signoff/prop_tile.toml -j $NUM_THREADS --only lock,design,bench,coverage,mutants --out $out/tile
 launch cluster_function signoff run signoff/prop_cluster.toml -j $NUM_THREADS --only lock,design,bench,coverage,mutants --out $out/cluster
 
-# Build and stitch the tile at 1 and 3 mechanisms, and synthesize the top
-# The default build stitches the tile at 2 mechanisms. The two variants run at low priority, so
-# that on a busy machine the cores go first to the tile and the top, which set the length of CI.
-for mechanisms in 1 3; do
-  launch tile_mechanisms_$mechanisms nice -n 10 make ci-mechanisms PROP_MECHANISMS=$mechanisms BUILD_ROOT=$build
-done
+# Build and stitch the tile at 1 mechanism and the derivative's tile at 3, and synthesize the top
+# The default build stitches the tile at 2 mechanisms. The two others run at low priority, so that
+# on a busy machine the cores go first to the tile and the top, which set the length of CI.
+launch tile_mechanisms_1 nice -n 10 make ci-mechanisms PROP_MECHANISMS=1 BUILD_ROOT=$build
+launch tile_m3 nice -n 10 make scan PRODUCT=m3 LEVEL=prop_tile BUILD_ROOT=$build/m3
 launch cluster_synth make synth LEVEL=prop_cluster BUILD_ROOT=$build
 
-# Run the model's own test
+# Run the model's own test at both products' mechanisms, then the derivative's benches
 step model python3 model/test_prop_model.py
+step model_m3 python3 model/test_prop_model.py --mechanisms 3
+launch tile_m3_bench signoff run signoff/prop_tile_m3.toml -j $NUM_THREADS --only lock,design,bench --out $out/tile_m3_bench
+launch cluster_m3_bench signoff run signoff/prop_cluster_m3.toml -j $NUM_THREADS --only lock,design,bench --out $out/cluster_m3_bench
 
 # Place and stitch the tile and write its abstract, then floorplan the top
 step tile_place make ci-place BUILD_ROOT=$build
@@ -144,15 +146,22 @@ for case in frozen_moved_macro frozen_cut_strap; do
 done
 step ndr_spacing_rejects env TILE_FINAL=$build/prop_tile/4_place.odb bash tests/cases/ndr_spacing/run_case.sh
 
-# Collect the mechanisms and the benches
-for mechanisms in 1 3; do
-  collect tile_mechanisms_$mechanisms
-  folder=$build/prop_tile/mechanisms_$mechanisms/prop_tile
-  step tile_floorplan_m$mechanisms floorplan_check tile_floorplan_m$mechanisms prop_tile $mechanisms \
-    $folder/2_floorplan.odb $folder/4_2_scan.odb
-done
+# Collect the tile at 1 mechanism
+collect tile_mechanisms_1
+folder=$build/prop_tile/mechanisms_1/prop_tile
+step tile_floorplan_m1 floorplan_check tile_floorplan_m1 prop_tile 1 $folder/2_floorplan.odb $folder/4_2_scan.odb
+
+# Collect the derivative's tile, check its floorplan, and hold its constraints and taps to its limits
+collect tile_m3
+folder=$build/m3/prop_tile
+export PRODUCT_SETTINGS=flow/settings/prop_tile_m3.tcl
+step tile_floorplan_m3 floorplan_check tile_floorplan_m3 prop_tile 3 $folder/2_floorplan.odb $folder/4_2_scan.odb
+unset PRODUCT_SETTINGS
+step tile_m3_early signoff run signoff/prop_tile_m3.toml -j $NUM_THREADS --early $folder/4_place.odb --out $out/tile_m3_early
 collect tile_function
 collect cluster_function
+collect tile_m3_bench
+collect cluster_m3_bench
 
 echo
 echo "passed: ${passed[*]:-none}"
