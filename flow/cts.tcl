@@ -264,6 +264,158 @@ report_clock_skew -hold -digits 1 >> $report_dir/5_1_cts.skew.rpt
 report_clock_min_period >> $report_dir/5_1_cts.skew.rpt
 puts [exec cat $report_dir/5_1_cts.skew.rpt]
 
+# Choose each chain's head by its window at scan_in
+# A chain head's port path must meet setup at the slow corner and hold at the fast one, and a head
+# whose clock comes early at the slow corner and late at the fast one, relative to the budget's
+# reference register, has no window left once delay cells go in (R32, R34). Now that the clocks are
+# known, each of the first flops of a chain is tried at its head, and the one that leaves the most
+# setup after the delay cells its hold needs is kept. The flops ahead of it move behind it in order.
+proc chain_si_nets {port_name count} {
+  global block
+  set port_net [[$block findBTerm $port_name] getNet]
+  set net ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set flops {}
+  while {$net ne "" && [llength $flops] < $count} {
+    set found ""
+    set queue [list $net]
+    while {$found eq "" && [llength $queue] > 0} {
+      set queue [lassign $queue current]
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set found $iterm
+          break
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$found eq ""} {
+      break
+    }
+    lappend flops $found
+    set net [[[$found getInst] findITerm QN] getNet]
+  }
+  return $flops
+}
+proc permute_head {sis k} {
+  # SI pins h0, hk and h(k+1) move round their three nets: pin -> hk -> h0 ... h(k-1) -> h(k+1)
+  set h0 [lindex $sis 0]
+  set hk [lindex $sis $k]
+  set next [lindex $sis [expr {$k + 1}]]
+  set n0 [$h0 getNet]
+  set nk [$hk getNet]
+  set nnext [$next getNet]
+  foreach iterm [list $h0 $hk $next] {
+    $iterm disconnect
+  }
+  $hk connect $n0
+  $h0 connect $nnext
+  $next connect $nk
+}
+proc unpermute_head {sis k} {
+  set h0 [lindex $sis 0]
+  set hk [lindex $sis $k]
+  set next [lindex $sis [expr {$k + 1}]]
+  set n0 [$hk getNet]
+  set nnext [$h0 getNet]
+  set nk [$next getNet]
+  foreach iterm [list $h0 $hk $next] {
+    $iterm disconnect
+  }
+  $h0 connect $n0
+  $hk connect $nk
+  $next connect $nnext
+}
+proc head_score {iterm} {
+  global hold_margin_ps
+  set pin [sta::find_pin [string map {\\ ""} "[[$iterm getInst] getName]/SI"]]
+  set paths [find_timing_paths -path_delay max -scenes slow -to $pin]
+  if {[llength $paths] == 0} {
+    return -1e9
+  }
+  set setup [sta::time_sta_ui [[lindex $paths 0] slack]]
+  set paths [find_timing_paths -path_delay min -scenes fast -to $pin]
+  if {[llength $paths] == 0} {
+    return -1e9
+  }
+  set hold [sta::time_sta_ui [[lindex $paths 0] slack]]
+  return [expr {$setup - 2.0 * max(0.0, $hold_margin_ps - $hold)}]
+}
+proc capture_delay {inst side scene} {
+  set pin [sta::find_pin [string map {\\ ""} "[$inst getName]/D"]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set paths [find_timing_paths -path_delay $side -scenes $scene -to $pin]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] target_clk_delay]]
+}
+if {[info exists chain_head_candidates] && $chain_head_candidates > 1} {
+  for {set i 0} {$i < $scan_chains} {incr i} {
+    set sis [chain_si_nets "scan_in\[$i\]" 100000]
+    if {[llength $sis] < 3} {
+      utl::warn FLW 130 "Chain $i: fewer than three flops found from scan_in\[$i\], head kept"
+      continue
+    }
+
+    # Rank the flops near the port by their clocks
+    # A head that is clocked later at the slow corner gains setup, and one clocked later at the fast
+    # corner needs that much more delay, which costs about twice as much at the slow corner.
+    set port_box [[lindex [[$block findBTerm "scan_in\[$i\]"] getBPins] 0] getBBox]
+    set ranked {}
+    for {set k 1} {$k < [llength $sis] - 1} {incr k} {
+      set inst [[lindex $sis $k] getInst]
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - [$port_box xMax]) + abs($y - [$port_box yMin])) / double($dbu)}]
+      if {$distance > $chain_head_radius_um} {
+        continue
+      }
+      set slow [capture_delay $inst max slow]
+      set fast [capture_delay $inst min fast]
+      if {$slow eq "" || $fast eq ""} {
+        continue
+      }
+      lappend ranked [list $k [expr {$slow - 2.0 * $fast}]]
+    }
+    set ranked [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$chain_head_candidates - 1}]]
+
+    # Try the best of them at the head
+    set best 0
+    set best_score [head_score [lindex $sis 0]]
+    set first_score $best_score
+    foreach entry $ranked {
+      set k [lindex $entry 0]
+      permute_head $sis $k
+      estimate_parasitics -placement
+      set score [head_score [lindex $sis $k]]
+      unpermute_head $sis $k
+      if {$score > $best_score} {
+        set best $k
+        set best_score $score
+      }
+    }
+    if {$best > 0} {
+      permute_head $sis $best
+    }
+    estimate_parasitics -placement
+    utl::info FLW 131 [format "Chain %d: head %s (score %.1f ps, %d flops ranked), was %s (%.1f ps)" $i \
+      [[[lindex $sis $best] getInst] getName] $best_score [llength $ranked] [[[lindex $sis 0] getInst] getName] \
+      $first_score]
+  }
+}
+
 # Balance the level's own trunk
 if {[info procs balance_trunk] ne ""} {
   foreach pass {1 2} {

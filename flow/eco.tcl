@@ -43,9 +43,15 @@ dict for {pin values} $eco_targets {
     -buffer_name eco_hold_$count -net_name eco_hold_net_$count
 
   # Stand the delay cell beside its load, so that its weak output drives a short wire
-  set inst [$block findInst eco_hold_$count]
-  lassign [[sta::sta_to_db_pin $sta_pin] getAvgXY] found x y
-  $inst setLocation $x $y
+  # The cell is found as the driver of the load's new net, since insert_buffer may add a suffix to
+  # the name that it is given.
+  set load [sta::sta_to_db_pin $sta_pin]
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$load getAvgXY] found x y
+      [$iterm getInst] setLocation $x $y
+    }
+  }
   lappend touched eco_hold_net_$count
   incr count
 }

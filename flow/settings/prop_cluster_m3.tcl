@@ -2,8 +2,9 @@
 
 # Repair data nets against the corrected transition limit
 # A0 repaired the top to 70 ps against 100, for the flow's optimistic estimate of long south-channel
-# nets, and the derivative keeps that ratio: 52 ps against 75.
-set max_transition_ps 52
+# nets. At that ratio, 52 ps against 75, one pin of the first routed top read 75.5 ps at SS (R33),
+# so the top repairs to 50 ps.
+set max_transition_ps 50
 
 # Keep one buffer on each leg of the tile clock tree
 # The tile pitch grows from 87.3 to about 97.5 um, so the legs from each pair's branch to its two

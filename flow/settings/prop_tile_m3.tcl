@@ -21,3 +21,18 @@ set clock_buffer_distance 15
 # same hold costs less setup. More rounds let it close without the ECO.
 set hold_mend_cell HB1xp67_ASAP7_75t_SL
 set hold_mend_rounds 5
+
+# Choose each chain's head among the flops near its scan_in pin
+# The first 40 flops of chains 2 and 3 were all configuration registers on the ungated tree, which
+# is clocked early at the slow corner and late at the fast one against the mean, and the best of
+# them left -3.9 and -12.1 ps after the mends (R35). Within 30 um of the pins no better head was
+# found for chain 2, and none at all for chains 0 and 1, whose bands lie further south (R36). The
+# flops within 80 um are ranked by their clocks, and the best twelve are tried at the head.
+set chain_head_radius_um 80
+set chain_head_candidates 12
+
+# Repair hold with more margin
+# After routing, extraction read 37 endpoints under the ECO's 2 ps at FF, down to -4.7 ps, and the
+# ECO's routing of their delay cells took a pin's access, so that every net was routed again and
+# 154 violations were left (R37). Repair now leaves 6 ps more, so that the ECO has little to mend.
+set hold_margin_ps 14
