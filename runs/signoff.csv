@@ -57,3 +57,17 @@ prop_tile_b0,setup_slack_ns,0.013842
 prop_tile_b0,synth_cells,22890
 prop_tile_b0,timed_endpoints,21825
 prop_tile_b0,wire_length_um,113785
+prop_tile_m3,bench_cells_per_kcycle,1000
+prop_tile_m3,bench_latency_cycles,272
+prop_tile_m3,cell_area_um2,5045.37
+prop_tile_m3,core_area_um2,10908.9
+prop_tile_m3,die_area_um2,11285.9
+prop_tile_m3,excepted_endpoints,0
+prop_tile_m3,exceptions,6
+prop_tile_m3,hold_slack_ns,0.002258
+prop_tile_m3,period_ns,0.943
+prop_tile_m3,power_mw,76.5646
+prop_tile_m3,setup_slack_ns,0.005663
+prop_tile_m3,synth_cells,30036
+prop_tile_m3,timed_endpoints,26679
+prop_tile_m3,wire_length_um,161065
