@@ -187,15 +187,17 @@ $(BUILD_DIR)/reports/%.png: $(BUILD_DIR)/%.odb flow/image.tcl
 	$(call stage,image_$*,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$* openroad -no_init -no_splash -exit flow/image.tcl)
 
 # Pictures for the documents, committed: make pictures LEVEL=...
+# The derivative's pictures take the product in their names.
+IMAGE_NAME := $(LEVEL)$(if $(filter-out a0,$(PRODUCT)),_$(PRODUCT))
 pictures: $(BUILD_DIR)/reports/4_place.png $(BUILD_DIR)/reports/6_final.png
 	mkdir -p doc/images
-	convert $(BUILD_DIR)/reports/4_place.png -resize 900x -colors 64 doc/images/$(LEVEL)_placed.png
-	convert $(BUILD_DIR)/reports/6_final.png -resize 900x -colors 64 doc/images/$(LEVEL)_routed.png
+	convert $(BUILD_DIR)/reports/4_place.png -resize 900x -colors 64 doc/images/$(IMAGE_NAME)_placed.png
+	convert $(BUILD_DIR)/reports/6_final.png -resize 900x -colors 64 doc/images/$(IMAGE_NAME)_routed.png
 
 # README picture, committed
 readme-image: $(BUILD_DIR)/reports/6_final.png
 	mkdir -p doc/images
-	convert $< -resize 480x -colors 64 doc/images/readme_$(LEVEL).png
+	convert $< -resize 480x -colors 64 doc/images/readme_$(IMAGE_NAME).png
 
 # CI: the tile through scan stitching, with its abstract from the placed tile for the top
 ci-place:
