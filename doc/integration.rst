@@ -97,6 +97,8 @@ Hand-off views
 
 You build the views of both revisions from the repository with ``make
 handoff``, or one revision with ``make handoff-a0`` or ``make handoff-b0``. The
+views of the derivative at three mechanisms (M3) come from ``make handoff-m3``
+into ``build/handoff/M3/``. The
 targets never run the flow. They read the routed databases that the flow left,
 and they stop with a list of every missing input before they write anything.
 
@@ -107,6 +109,8 @@ A0        ``build/prop_tile/``,                 ``constraints/LEVEL.MODE.sdc``
           ``build/prop_cluster/``
 B0        ``build/prop_tile_b0/``,              ``constraints/LEVEL.MODE.b0.sdc``
           ``build/prop_cluster_b0/``
+M3        ``build/m3/prop_tile/``,              ``constraints/LEVEL.MODE.b0.sdc``
+          ``build/m3/prop_cluster/``
 ========  ====================================  ===========================================
 
 Each revision is written to ``build/handoff/A0/`` or ``build/handoff/B0/``, with
@@ -410,3 +414,45 @@ These results rest on the typical views and are estimates:
 When you receive characterized views of the memories, you must time the block
 again with them, and remove the 10% derates from the SDC, since your memory
 views then carry their own corners.
+
+The derivative at three mechanisms
+----------------------------------
+
+The derivative is the same RTL built with ``MECHANISMS`` = 3 (``make
+PRODUCT=m3``). It is a second product, not a revision of A0, and you integrate
+it as a block of its own. Everything above holds for it except what this section
+gives.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports keep their names, widths, sides and budgets. The word layout does not
+change with ``MECHANISMS``, but the derivative builds r2, so bits 99:80 of
+``in_data`` are read and those of ``out_data`` carry the third memory variable,
+where the released block ignores the first and drives the second to zero. Bits
+127:119 stay reserved. The ``ID`` register reads ``0x5052_0301`` against
+``0x5052_0201``, and the Q-class table takes writes to mechanism index 2 of each
+class, which the released block drops. Write all three coefficient pairs of
+every class before the first strip.
+
+Outline and timing
+~~~~~~~~~~~~~~~~~~
+
+=====================  ===============================  ===============================
+Figure                 Released (A0, B0)                Derivative (M3)
+=====================  ===============================  ===============================
+Block                  425.952 x 132.840 um             467.748 x 145.800 um
+Tile                   77.004 x 116.370 um              87.264 x 129.330 um
+Tile pitch             87.264 um                        97.632 um
+SRAM macros            22                               26
+Bump pads (40 um)      15 VDD, 15 VSS                   17 VDD, 16 VSS
+Hold uncertainty       5 ps (A0), 10 ps (B0)            10 ps
+Data transition        100 ps (A0), 75 ps (B0)          75 ps
+=====================  ===============================  ===============================
+
+The derivative's timing views are written with B0's constraints, since it is
+held to the same margins. Its pins keep their sides and order, but their
+positions along each edge follow the taller die, so take them from the
+derivative's own LEF and not from the table under Pins. Its tile has a pin order
+file of its own, which ``make handoff-m3`` checks but does not compare with A0's.
+

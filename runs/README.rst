@@ -355,3 +355,58 @@ follows the table.
      - 0
      - A0 tile 3,599.3, top 3,058.9; B0 tile 3,660.3, top 3,125.5
      - `R30 <r29_ndr_spacing.rst>`_
+   * - R31
+     - d2078ab
+     - derivative (M3): tile, and top on the placed tile's views
+     - tile synthesized (30,036 cells), floorplanned (87.264 x 129.330 um) and placed; top floorplanned (467.748 x 145.800 um, 3.21:1) and placed
+     - tile +31.9, top +31.2 (placed)
+     - 0
+     -
+     - 0
+     -
+     - tile 4,446.8, top 3,224.3
+     - `R31 <r31_derivative.rst>`_
+   * - R32
+     - d2078ab
+     - derivative tile
+     - routed clean; ``signoff`` FAIL on slack (chain heads), data transition, clock slew at TT and record
+     - -18.8 (``signoff``)
+     - -44.6
+     - +2.0
+     - 0
+     - 0
+     - 4,914.5 (``signoff``)
+     - `R32 <r31_derivative.rst>`_
+   * - R33
+     - d8e90fa
+     - derivative top on R32's tile views
+     - routed; ``signoff --only`` timing: slack and clocks pass, one pin at 75.5 ps
+     - +25.6 (``signoff``)
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,224.3 (placed)
+     - `R33 <r31_derivative.rst>`_
+   * - R34 to R37
+     - d8e90fa and the working tree of 9f5b66f
+     - derivative tile, from the tree
+     - chain heads chosen four ways; R37 routed, its ECO left 154 violations and kept the routed database
+     - R34 -14.1 (after the tree)
+     -
+     - R34 -3.9 (after the tree)
+     - 0
+     - R37 0 (routing), 154 (ECO, discarded)
+     -
+     - `R34 to R37 <r31_derivative.rst>`_
+   * - R38
+     - 9f5b66f
+     - derivative tile
+     - ``SIGNOFF PASS prop_tile_m3: 28 passed``, recorded with ``--record``
+     - +5.7 (``signoff``)
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 5,045.4 (``signoff``)
+     - `R38 <r31_derivative.rst>`_

@@ -99,6 +99,47 @@ margin in A0 is +1.8 ps, on a `scan_in` to SI path. `signoff/pending` is empty.
 The figures of the rows marked R30 are from the release run R30, whose A0
 repeated R26 and R23 to the last digit.
 
+### The derivative at three mechanisms
+
+The derivative builds the same frozen RTL with `MECHANISMS` = 3 (`make
+PRODUCT=m3`, into `build/m3/`): r2 in bits 99:80 of the word, a third
+coefficient pair in each Q-class entry, and a fourth center-delay macro in each
+tile, 26 SRAMs in all. It is held from the start to B0's corrected figures (10
+ps of hold uncertainty, 75 ps of data transition) and to its own locked limits
+(`signoff/prop_tile_m3.limits.toml`, `signoff/prop_cluster_m3.limits.toml`). Its
+plan is the section *Derivative at three mechanisms* of `doc/plan.rst`, its
+review rows M3-1 to M3-8 of `doc/design_review.rst`, and its runs R31 to R39
+(`runs/r31_derivative.rst`).
+
+Release 1.2 is not made yet. The derivative's tile signed off in a run of its
+own (R38, `SIGNOFF PASS prop_tile_m3: 28 passed`, recorded in
+`runs/signoff.csv`). Its top has been built and judged on timing, clocks,
+transition and IR only (R39), and its full `signoff` run, its record and its
+own checks in `make signoff` have not been run. No release run with all six
+configurations has been made, so A0 and B0 have not yet been shown to repeat
+R30 with the derivative's changes to the shared scripts, which are made to
+leave A0's path unchanged (a setting absent in A0 keeps the old behaviour, and
+A0's ECO had no targets in R30).
+
+| Target | Specification | Derivative | Run |
+|---|---|---|---|
+| Cells | tile at most 70,000, top's own at most 30,000 | tile 30,036 synthesized; top 24,314 placed | R31, R38 |
+| SRAM macros | 4 x 6 + 2 = 26 | 26 | R31 |
+| Tile outline | 54% of the synthesized area with macros | core 87.264 x 125.010 um, die 87.264 x 129.330 um (11,285.9 um²) | R31, R38 |
+| Block outline | about 3.2:1, channels at most 12 um | 467.748 x 145.800 um (68,197.7 um²), 3.21:1, channels 10.368 um | R31 |
+| Tile latency, gap-free | at most 275 cycles | 272 | R38 (`signoff` bench) |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | bench at three mechanisms (`signoff --only design,bench`) |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R38, and CI |
+| Tile setup and hold | 0 ps, 10 ps hold uncertainty | +5.7 ps and +2.3 ps | R38 (`signoff`) |
+| Top setup and hold | 0 ps | see R39 | R39 |
+| Maximum data transition | 75 ps | tile 72.0 ps at SS | R38 |
+| Clock-net slew | 60 ps | tile 36.0 ps (worst corner, TT) | R38 (`signoff`) |
+| Tile clock pins apart | 10 ps at every corner | not yet measured on a final top | |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.416% (VDD), 0.419% (VSS) | R38 |
+| SLVT share | at most 35% | tile 0.8% (315 of 37,220 cells) | R38 (`scripts/check_targets.tcl`) |
+| Utilization, cells and macros over the core | 54% in the tile as synthesized | routed tile 61.7% | R38 (`scripts/check_targets.tcl`) |
+| Power at the workload | | tile 76.6 mW | R38 |
+
 Setup figures are at SS, 0.63 V, 100 C with 30 ps of setup uncertainty and 5%
 OCV derates, from `signoff`'s own extraction.
 
@@ -138,10 +179,15 @@ make test
 ```
 
 This is what CI runs (`.ci/run`). It checks the lock, runs both testbenches
-with coverage and mutants through `signoff`, runs the model's own test,
-places the tile and stitches its scan chains, synthesizes, places and stitches
-the top, does the same for the tile at one and three mechanisms, and runs
-`signoff --early` on both levels. It then holds each floorplan to the floorplan
+with coverage and mutants through `signoff`, runs the model's own test at two
+and three mechanisms, places the tile and stitches its scan chains,
+synthesizes, places and stitches the top, does the same for the tile at one
+mechanism, and runs `signoff --early` on both levels. For the derivative it
+runs both benches at three mechanisms (`signoff --only lock,design,bench`,
+against its locked limits), places and stitches its tile with its own settings,
+checks that tile's floorplan and runs `signoff --early` on it. Coverage,
+mutants, gate-level runs, routing and every layout check of the derivative run
+only in `make signoff`. It then holds each floorplan to the floorplan
 and scan targets, and each stitched database to the same targets with its real
 chains (`scripts/check_floorplan.tcl`). The target checks of
 `scripts/check_targets.tcl`, `ir_total.py` and `macro_density.tcl` run on good
@@ -151,9 +197,11 @@ with three planted gaps in the parasitics and a skewed tile clock), the B0
 frozen check on a moved macro and a cut strap, the spacing check of the
 non-default rules on a wire laid at the layer's spacing beside a net with a
 double-spacing rule (`tests/cases/ndr_spacing`), and the hand-off check on
-eleven planted faults. It takes about 20 minutes on 15 cores and ends with a
-line such as `25 passed, 0 failed`, after the number of open steps, which was
-0 in the last run (on 156ba74, beside two `signoff` runs).
+eleven planted faults. It takes about 23 minutes on 15 cores, most of it in
+placing the derivative's tile, and ends with a line such as `29 passed, 0
+failed`, after the number of open steps, which was 0 in the last run (on
+a clean clone of the commit that added the derivative to CI, beside a flow run
+of eight threads).
 
 ## Build
 
@@ -166,7 +214,9 @@ line such as `25 passed, 0 failed`, after the number of open steps, which was
 | `make finish LEVEL=prop_cluster` | the top to GDS, with the four tiles as macros |
 | `make b0 LEVEL=...` | the B0 ECO on the level's routed A0 database, into `build/LEVEL_b0/` (the top takes the B0 tile's views) |
 | `make handoff` | the hand-off views of A0 and B0 in `build/handoff/A0` and `build/handoff/B0`, with their self-check (`doc/integration.rst`) |
-| `make signoff` | A0 and B0 of both levels from a clean checkout to GDS, `signoff run` on all four configurations, the project's own checks and the hand-off views (hours) |
+| `make signoff` | A0, B0 and the derivative of both levels from a clean checkout to GDS, `signoff run` on all six configurations, the project's own checks and the hand-off views (hours) |
+| `make ... PRODUCT=m3` | any target above for the derivative at three mechanisms, in `build/m3/` (`flow/settings/LEVEL_m3.tcl` adds to the level's settings, and the flow reads B0's constraints) |
+| `make handoff-m3` | the derivative's hand-off views in `build/handoff/M3` |
 | `make floorplan-mechanisms` | the tile floorplan at `PROP_MECHANISMS` 1, 2 and 3 |
 | `make image LEVEL=...`, `make image-routed LEVEL=...` | a picture of the placed or the routed level |
 | `make pictures LEVEL=...` | both pictures of the level, resized into `doc/images/` |
@@ -189,6 +239,15 @@ project's own below cover what the command does not, and the last step writes
 the hand-off views. From a clean checkout the whole run, A0 and B0, took 161
 minutes on 15 cores (run R30, which had the machine to itself but for a CI run
 in its last two minutes); A0 alone took 88 minutes (run R23).
+
+The derivative runs in a shell of its own beside A0 and B0, with its own build
+folders and `M3_THREADS` (default 8): both levels to GDS, `signoff run` on
+`signoff/prop_tile_m3.toml` and `signoff/prop_cluster_m3.toml`, the checks below
+that apply to a full build (targets, floorplan, non-default spacing, clock
+slew, scan flush, four-state, flat timing with the tile clock pins and the IR
+total), all with B0's constraints, and `make handoff-m3`. Its outcomes are added
+to the same summary, and its log is `build/signoff/logs/derivative.log`. No run
+of the whole `make signoff` with the derivative has been made yet.
 
 | Script | Check |
 |---|---|
