@@ -445,13 +445,16 @@ Block                  425.952 x 132.840 um             467.748 x 145.800 um
 Tile                   77.004 x 116.370 um              87.264 x 129.330 um
 Tile pitch             87.264 um                        97.632 um
 SRAM macros            22                               26
-Bump pads (40 um)      15 VDD, 15 VSS                   17 VDD, 16 VSS
+Bump pads              15 VDD, 15 VSS every 40 um       24 VDD, 24 VSS every 36 um
 Hold uncertainty       5 ps (A0), 10 ps (B0)            10 ps
 Data transition        100 ps (A0), 75 ps (B0)          75 ps
 =====================  ===============================  ===============================
 
-The derivative's timing views are written with B0's constraints, since it is
-held to the same margins. Its pins keep their sides and order, but their
+The derivative's tiles draw about 26% more than the released ones, and with
+pads every 40 um its top dropped 2.64% on VSS at the tiles' supply pins. It is
+therefore signed off with pads every 36 um in the same checkerboard, at most
+2.5% at the top. Place your pads at that pitch or closer. The derivative's timing
+views are written with B0's constraints, since it is held to the same margins. Its pins keep their sides and order, but their
 positions along each edge follow the taller die, so take them from the
 derivative's own LEF and not from the table under Pins. Its tile has a pin order
 file of its own, which ``make handoff-m3`` checks but does not compare with A0's.

@@ -603,11 +603,13 @@ first routed tile. If it is over the share, the west stack, which now carries
 three macros, gets denser M5 straps.
 
 The top carries 10 mW more from the four new macros, 68 mW of macros in all, and
-the tiles' logic grows by 28%. The bump grid stays at 40 um, which gives the
-wider die one more column of bumps, about 10% more, so the current per bump
-rises by about 7 to 16% and the top's drop from the released 1.89% to about 2.0
-to 2.2% (estimate) of its 2.5%. The bump points are written again from the
-derivative's database.
+the tiles' logic grows by 28%. A bump grid of 40 um gives the wider die one more
+column of bumps, about 10% more, and the plan first estimated the top's drop at
+2.0 to 2.2% of its 2.5%. The routed top read 2.64% on VSS at the tiles' supply
+pins, where each tile draws 76.6 mW against 60.8 mW in the released block (run
+R39), so the derivative takes bump pads every 36 um, 48 in all against 33, and
+then drops 1.99% on VDD and 2.32% on VSS. The bump points are written from the
+derivative's database with that pitch.
 
 Latency and budgets
 ~~~~~~~~~~~~~~~~~~~

@@ -410,3 +410,14 @@ follows the table.
      - 0
      - 5,045.4 (``signoff``)
      - `R38 <r31_derivative.rst>`_
+   * - R39
+     - 9f5b66f
+     - derivative top on R38's tile views
+     - routed clean; ``signoff --only`` timing, clocks, transition and IR: slack and clocks pass, ``inj_ready`` at 78.8 ps, VSS drop 2.64% on 40 um pads and 2.32% on 36 um pads; flat timing and own checks pass
+     - +20.1 (``signoff``), +5.7 (flat)
+     - 0
+     - +11.5 (``signoff``), +2.3 (flat)
+     - 0
+     - 0
+     - 3,623.1 (``scripts/check_targets.tcl``)
+     - `R39 <r31_derivative.rst>`_

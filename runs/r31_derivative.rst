@@ -1,4 +1,4 @@
-R31 to R37: the derivative at three mechanisms
+R31 to R39: the derivative at three mechanisms
 ===============================================
 
 The derivative is built by ``make PRODUCT=m3`` into ``build/m3`` from the frozen
@@ -163,3 +163,52 @@ The tile clock tree took two branch buffers and one leaf buffer in front of each
 tile pin, as planned, and its worst clock slew on the flow's estimate was 43.7
 ps. The IR check needs the tile's own report and was not run. The top now
 repairs to 50 ps instead of 52.
+
+The top on the signed-off tile (R39)
+------------------------------------
+
+R39 built the top with ``make finish PRODUCT=m3 LEVEL=prop_cluster`` on R38's
+tile views, commit 9f5b66f, and routed it clean. Its own cells came to 27,484
+against the ceiling of 30,000. ``signoff`` ran on timing, clocks, transition and
+IR only (``--only parasitics,corners,slack,clocks,electrical,ir``), because a full
+run takes over an hour::
+
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       24 of 24 items passed
+    FAIL  electrical   fail slew/func/SS: 1 pins over; worst inj_ready 0.07876 ns (at most 0.075)
+    FAIL  ir           fail drop/VSS: 2.6427 % (at most 2.5), 18.5 mV at g_tile[3].u_tile (406.08, 112.728)
+    figures: period_ns=0.943 setup_slack_ns=0.02014 hold_slack_ns=0.011483
+
+The drop is largest at the supply pins of each tile (14.5 to 18.5 mV on VSS,
+rising from west to east), so it is set by the tiles' own current, which is 26%
+above the released tiles' (76.6 against 60.8 mW at the workload). The plan's
+estimate of 2.0 to 2.2% (review row M3-3) was low. The derivative now takes its
+bump pads every 36 um instead of 40 um, 24 of each net instead of 17 and 16, and
+the same run on IR alone gave::
+
+    PASS  ir           2 of 2 items passed
+    drop/VDD 1.9946 % (at most 2.5), drop/VSS 2.3229 % (at most 2.5), both at g_tile[3].u_tile
+
+``scripts/ir_total.py`` then adds 2.41% on VDD and 2.74% on VSS with the tile's
+own drop, within 3%. The pad pitch is the derivative's own and is given to the
+integrator in *Integration of prop_cluster*.
+
+The project's own checks on R39's top, by hand with ``make signoff``'s commands:
+
+==================================  =============================================================
+Check                               Result
+==================================  =============================================================
+``scripts/flat_timing.tcl``         both levels pass, setup +5.7 ps at SS and hold +2.3 ps at FF
+                                    (inside the tiles); tile clock pins 2.8 ps apart at SS and
+                                    3.5 ps at FF
+``scripts/check_targets.tcl``       6 passed: channels 10.368 um, SLVT 822 of 27,484 cells,
+                                    23.9% outside the tiles
+``scripts/check_floorplan.tcl``     17 passed
+``scripts/check_ndr_spacing.tcl``   no wire inside a rule's spacing, 26 nets with a rule
+``scripts/clock_slew.tcl``          worst 55.7 ps at SS
+==================================  =============================================================
+
+Not run on R39: ``signoff``'s other groups (function, equivalence, DRC, LVS and
+the rest), its record, and the scan flush and four-state runs of the top. The
+``inj_ready`` port at 78.8 ps needs a new top, which was not built.
+

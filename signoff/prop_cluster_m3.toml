@@ -65,11 +65,13 @@ output_pct = [0.0, 30.0]
 # Power feed
 # The block is fed at points on the M9 straps under 16 um bump pads on a 40 um grid, VDD and VSS
 # alternating, as the plan sets out. The points are written by scripts/bump_sources.tcl from the
-# block's database (ODB=build/m3/prop_cluster/3_pdn.odb or any later one), and the derivative's
-# outline of 467.748 x 145.800 um fixes them: 17 VDD and 16 VSS pads.
+# block's database (ODB=build/m3/prop_cluster/3_pdn.odb or any later one, BUMP_PITCH_UM=36).
+# The derivative's tiles draw 26% more than the released ones, and on the 40 um grid the drop at
+# the tiles' supply pins reached 2.64% on VSS (R39), so the derivative takes pads every 36 um: 24 VDD
+# and 24 VSS pads over its outline of 467.748 x 145.800 um.
 [power]
-sources.VDD = [["M9", 41.000, 32.900], ["M9", 35.000, 32.900], ["M9", 29.000, 32.900], ["M9", 119.000, 32.900], ["M9", 113.000, 32.900], ["M9", 107.000, 32.900], ["M9", 197.000, 32.900], ["M9", 191.000, 32.900], ["M9", 185.000, 32.900], ["M9", 281.000, 32.900], ["M9", 275.000, 32.900], ["M9", 269.000, 32.900], ["M9", 359.000, 32.900], ["M9", 353.000, 32.900], ["M9", 347.000, 32.900], ["M9", 437.000, 32.900], ["M9", 431.000, 32.900], ["M9", 425.000, 32.900], ["M9", 77.000, 72.900], ["M9", 71.000, 72.900], ["M9", 65.000, 72.900], ["M9", 161.000, 72.900], ["M9", 155.000, 72.900], ["M9", 149.000, 72.900], ["M9", 239.000, 72.900], ["M9", 233.000, 72.900], ["M9", 227.000, 72.900], ["M9", 317.000, 72.900], ["M9", 311.000, 72.900], ["M9", 305.000, 72.900], ["M9", 401.000, 72.900], ["M9", 395.000, 72.900], ["M9", 389.000, 72.900], ["M9", 41.000, 112.900], ["M9", 35.000, 112.900], ["M9", 29.000, 112.900], ["M9", 119.000, 112.900], ["M9", 113.000, 112.900], ["M9", 107.000, 112.900], ["M9", 197.000, 112.900], ["M9", 191.000, 112.900], ["M9", 185.000, 112.900], ["M9", 281.000, 112.900], ["M9", 275.000, 112.900], ["M9", 269.000, 112.900], ["M9", 359.000, 112.900], ["M9", 353.000, 112.900], ["M9", 347.000, 112.900], ["M9", 437.000, 112.900], ["M9", 431.000, 112.900], ["M9", 425.000, 112.900]]
-sources.VSS = [["M9", 80.000, 32.900], ["M9", 74.000, 32.900], ["M9", 68.000, 32.900], ["M9", 158.000, 32.900], ["M9", 152.000, 32.900], ["M9", 146.000, 32.900], ["M9", 242.000, 32.900], ["M9", 236.000, 32.900], ["M9", 230.000, 32.900], ["M9", 320.000, 32.900], ["M9", 314.000, 32.900], ["M9", 308.000, 32.900], ["M9", 398.000, 32.900], ["M9", 392.000, 32.900], ["M9", 386.000, 32.900], ["M9", 38.000, 72.900], ["M9", 32.000, 72.900], ["M9", 26.000, 72.900], ["M9", 122.000, 72.900], ["M9", 116.000, 72.900], ["M9", 110.000, 72.900], ["M9", 200.000, 72.900], ["M9", 194.000, 72.900], ["M9", 188.000, 72.900], ["M9", 278.000, 72.900], ["M9", 272.000, 72.900], ["M9", 266.000, 72.900], ["M9", 362.000, 72.900], ["M9", 356.000, 72.900], ["M9", 350.000, 72.900], ["M9", 440.000, 72.900], ["M9", 434.000, 72.900], ["M9", 428.000, 72.900], ["M9", 80.000, 112.900], ["M9", 74.000, 112.900], ["M9", 68.000, 112.900], ["M9", 158.000, 112.900], ["M9", 152.000, 112.900], ["M9", 146.000, 112.900], ["M9", 242.000, 112.900], ["M9", 236.000, 112.900], ["M9", 230.000, 112.900], ["M9", 320.000, 112.900], ["M9", 314.000, 112.900], ["M9", 308.000, 112.900], ["M9", 398.000, 112.900], ["M9", 392.000, 112.900], ["M9", 386.000, 112.900]]
+sources.VDD = [["M9", 41.000, 18.900], ["M9", 35.000, 18.900], ["M9", 29.000, 18.900], ["M9", 113.000, 18.900], ["M9", 107.000, 18.900], ["M9", 101.000, 18.900], ["M9", 185.000, 18.900], ["M9", 179.000, 18.900], ["M9", 173.000, 18.900], ["M9", 257.000, 18.900], ["M9", 251.000, 18.900], ["M9", 245.000, 18.900], ["M9", 329.000, 18.900], ["M9", 323.000, 18.900], ["M9", 317.000, 18.900], ["M9", 401.000, 18.900], ["M9", 395.000, 18.900], ["M9", 389.000, 18.900], ["M9", 77.000, 54.900], ["M9", 71.000, 54.900], ["M9", 65.000, 54.900], ["M9", 149.000, 54.900], ["M9", 143.000, 54.900], ["M9", 137.000, 54.900], ["M9", 221.000, 54.900], ["M9", 215.000, 54.900], ["M9", 209.000, 54.900], ["M9", 293.000, 54.900], ["M9", 287.000, 54.900], ["M9", 281.000, 54.900], ["M9", 365.000, 54.900], ["M9", 359.000, 54.900], ["M9", 353.000, 54.900], ["M9", 437.000, 54.900], ["M9", 431.000, 54.900], ["M9", 425.000, 54.900], ["M9", 41.000, 90.900], ["M9", 35.000, 90.900], ["M9", 29.000, 90.900], ["M9", 113.000, 90.900], ["M9", 107.000, 90.900], ["M9", 101.000, 90.900], ["M9", 185.000, 90.900], ["M9", 179.000, 90.900], ["M9", 173.000, 90.900], ["M9", 257.000, 90.900], ["M9", 251.000, 90.900], ["M9", 245.000, 90.900], ["M9", 329.000, 90.900], ["M9", 323.000, 90.900], ["M9", 317.000, 90.900], ["M9", 401.000, 90.900], ["M9", 395.000, 90.900], ["M9", 389.000, 90.900], ["M9", 77.000, 126.900], ["M9", 71.000, 126.900], ["M9", 65.000, 126.900], ["M9", 149.000, 126.900], ["M9", 143.000, 126.900], ["M9", 137.000, 126.900], ["M9", 221.000, 126.900], ["M9", 215.000, 126.900], ["M9", 209.000, 126.900], ["M9", 293.000, 126.900], ["M9", 287.000, 126.900], ["M9", 281.000, 126.900], ["M9", 365.000, 126.900], ["M9", 359.000, 126.900], ["M9", 353.000, 126.900], ["M9", 437.000, 126.900], ["M9", 431.000, 126.900], ["M9", 425.000, 126.900]]
+sources.VSS = [["M9", 80.000, 18.900], ["M9", 74.000, 18.900], ["M9", 68.000, 18.900], ["M9", 152.000, 18.900], ["M9", 146.000, 18.900], ["M9", 140.000, 18.900], ["M9", 224.000, 18.900], ["M9", 218.000, 18.900], ["M9", 212.000, 18.900], ["M9", 296.000, 18.900], ["M9", 290.000, 18.900], ["M9", 284.000, 18.900], ["M9", 368.000, 18.900], ["M9", 362.000, 18.900], ["M9", 356.000, 18.900], ["M9", 440.000, 18.900], ["M9", 434.000, 18.900], ["M9", 428.000, 18.900], ["M9", 44.000, 54.900], ["M9", 38.000, 54.900], ["M9", 32.000, 54.900], ["M9", 116.000, 54.900], ["M9", 110.000, 54.900], ["M9", 104.000, 54.900], ["M9", 188.000, 54.900], ["M9", 182.000, 54.900], ["M9", 176.000, 54.900], ["M9", 260.000, 54.900], ["M9", 254.000, 54.900], ["M9", 248.000, 54.900], ["M9", 332.000, 54.900], ["M9", 326.000, 54.900], ["M9", 320.000, 54.900], ["M9", 404.000, 54.900], ["M9", 398.000, 54.900], ["M9", 392.000, 54.900], ["M9", 80.000, 90.900], ["M9", 74.000, 90.900], ["M9", 68.000, 90.900], ["M9", 152.000, 90.900], ["M9", 146.000, 90.900], ["M9", 140.000, 90.900], ["M9", 224.000, 90.900], ["M9", 218.000, 90.900], ["M9", 212.000, 90.900], ["M9", 296.000, 90.900], ["M9", 290.000, 90.900], ["M9", 284.000, 90.900], ["M9", 368.000, 90.900], ["M9", 362.000, 90.900], ["M9", 356.000, 90.900], ["M9", 440.000, 90.900], ["M9", 434.000, 90.900], ["M9", 428.000, 90.900], ["M9", 44.000, 126.900], ["M9", 38.000, 126.900], ["M9", 32.000, 126.900], ["M9", 116.000, 126.900], ["M9", 110.000, 126.900], ["M9", 104.000, 126.900], ["M9", 188.000, 126.900], ["M9", 182.000, 126.900], ["M9", 176.000, 126.900], ["M9", 260.000, 126.900], ["M9", 254.000, 126.900], ["M9", 248.000, 126.900], ["M9", 332.000, 126.900], ["M9", 326.000, 126.900], ["M9", 320.000, 126.900], ["M9", 404.000, 126.900], ["M9", 398.000, 126.900], ["M9", 392.000, 126.900]]
 
 [[macro]]
 name = "fakeram_256x64"

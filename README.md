@@ -113,9 +113,12 @@ review rows M3-1 to M3-8 of `doc/design_review.rst`, and its runs R31 to R39
 
 Release 1.2 is not made yet. The derivative's tile signed off in a run of its
 own (R38, `SIGNOFF PASS prop_tile_m3: 28 passed`, recorded in
-`runs/signoff.csv`). Its top has been built and judged on timing, clocks,
-transition and IR only (R39), and its full `signoff` run, its record and its
-own checks in `make signoff` have not been run. No release run with all six
+`runs/signoff.csv`). Its top (R39) has been judged by `signoff` on timing,
+clocks, transition and IR only: slack and clocks pass, IR passes with bump pads
+every 36 um (the derivative's tiles draw 26% more, and 40 um gave 2.64% on
+VSS), and one port, `inj_ready`, reads 78.8 ps of transition against 75 ps,
+which needs a new top. Its full `signoff` run and its record have not been
+made. No release run with all six
 configurations has been made, so A0 and B0 have not yet been shown to repeat
 R30 with the derivative's changes to the shared scripts, which are made to
 leave A0's path unchanged (a setting absent in A0 keeps the old behaviour, and
@@ -123,22 +126,30 @@ A0's ECO had no targets in R30).
 
 | Target | Specification | Derivative | Run |
 |---|---|---|---|
-| Cells | tile at most 70,000, top's own at most 30,000 | tile 30,036 synthesized; top 24,314 placed | R31, R38 |
+| Cells | tile at most 70,000, top's own at most 30,000 | tile 30,036 synthesized and 37,220 routed; top 27,484 routed | R31, R38, R39 |
 | SRAM macros | 4 x 6 + 2 = 26 | 26 | R31 |
 | Tile outline | 54% of the synthesized area with macros | core 87.264 x 125.010 um, die 87.264 x 129.330 um (11,285.9 um²) | R31, R38 |
 | Block outline | about 3.2:1, channels at most 12 um | 467.748 x 145.800 um (68,197.7 um²), 3.21:1, channels 10.368 um | R31 |
 | Tile latency, gap-free | at most 275 cycles | 272 | R38 (`signoff` bench) |
 | Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | bench at three mechanisms (`signoff --only design,bench`) |
 | Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R38, and CI |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | tile 100% and 100%, top 100% and 99.6%; 28 of 30 and 20 of 20 on both levels | `signoff --only design,bench,coverage,mutants` at three mechanisms, and R38 |
 | Tile setup and hold | 0 ps, 10 ps hold uncertainty | +5.7 ps and +2.3 ps | R38 (`signoff`) |
-| Top setup and hold | 0 ps | see R39 | R39 |
-| Maximum data transition | 75 ps | tile 72.0 ps at SS | R38 |
-| Clock-net slew | 60 ps | tile 36.0 ps (worst corner, TT) | R38 (`signoff`) |
-| Tile clock pins apart | 10 ps at every corner | not yet measured on a final top | |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.416% (VDD), 0.419% (VSS) | R38 |
-| SLVT share | at most 35% | tile 0.8% (315 of 37,220 cells) | R38 (`scripts/check_targets.tcl`) |
-| Utilization, cells and macros over the core | 54% in the tile as synthesized | routed tile 61.7% | R38 (`scripts/check_targets.tcl`) |
+| Top setup and hold | 0 ps | +20.1 ps and +11.5 ps | R39 (`signoff --only`) |
+| Flat setup and hold, both levels | 0 ps | +5.7 ps and +2.3 ps, inside the tiles | R39 (`scripts/flat_timing.tcl`) |
+| Maximum data transition | 75 ps | tile 72.0 ps; top 78.8 ps at `inj_ready`, open | R38, R39 |
+| Clock-net slew, every clock pin | 60 ps | tile 57.7 ps, top 55.7 ps, at SS | R38, R39 (`scripts/clock_slew.tcl`) |
+| Tile clock pins apart | 10 ps at every corner | 2.8 ps at SS, 3.5 ps at FF | R39 (`scripts/flat_timing.tcl`) |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.416% (VDD) and 0.419% (VSS); top 1.99% and 2.32% with pads every 36 um; together 2.41% and 2.74% | R38, R39 (`signoff`, `scripts/ir_total.py`) |
+| SLVT share | at most 35% | tile 0.8% (315 of 37,220 cells), top 3.0% (822 of 27,484) | R38, R39 (`scripts/check_targets.tcl`) |
+| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile as synthesized | routed tile 61.7%, top 23.9% | R38, R39 (`scripts/check_targets.tcl`) |
 | Power at the workload | | tile 76.6 mW | R38 |
+
+![The derivative's routed top of run R39](doc/images/readme_prop_cluster_m3.png)
+
+The derivative's routed top of run R39: the same regions as the released top,
+with four taller tiles at a pitch of 97.632 um (`make readme-image
+LEVEL=prop_cluster PRODUCT=m3`).
 
 Setup figures are at SS, 0.63 V, 100 C with 30 ps of setup uncertainty and 5%
 OCV derates, from `signoff`'s own extraction.
