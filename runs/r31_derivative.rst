@@ -208,6 +208,9 @@ Check                               Result
 ``scripts/clock_slew.tcl``          worst 55.7 ps at SS
 ==================================  =============================================================
 
+``make handoff-m3`` wrote the derivative's views from R38's tile and R39's top
+and passed its 19 checks in 324 s (``PASS hand-off views: 19 checks passed``).
+
 Not run on R39: ``signoff``'s other groups (function, equivalence, DRC, LVS and
 the rest), its record, and the scan flush and four-state runs of the top. The
 ``inj_ready`` port at 78.8 ps needs a new top, which was not built.
