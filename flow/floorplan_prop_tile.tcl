@@ -32,6 +32,9 @@ set stack_height [expr {$macro_height * max([llength $west_stack], [llength $eas
 # With n tiles of width W and height H in a row, (fixed_width + n W) / (fixed_height + H) = aspect
 # and W H = core_area give aspect H^2 + (aspect fixed_height - fixed_width) H - n core_area = 0.
 set core_area [expr {($macro_area + $std_area) / $core_utilization}]
+if {[info exists outline_core_area_um2]} {
+  set core_area $outline_core_area_um2
+}
 set fixed_width [expr {$west_region_um + ($tile_count - 1) * $tile_channel_um + $east_strip_um}]
 set fixed_height [expr {$south_channel_um + $north_margin_um}]
 set b [expr {$block_aspect * $fixed_height - $fixed_width}]

@@ -22,13 +22,14 @@ module cluster_injection_unit
   output logic                        overflow_event
 );
 
-  localparam int END_BIT = 33;
+  localparam int END_BIT = INJ_END_BIT;
   localparam logic [5:0] LAST_INDEX = 6'd63;
 
   // Port register and the word it took in the previous cycle
   logic                  port_valid;
   logic                  port_ready;
-  logic [ENTRY_BITS-1:0] port_word;
+  logic [INJ_WORD_BITS-1:0] port_word;
+  logic [ENTRY_BITS-1:0] port_entry;
   logic                  took;
   logic                  took_end;
 
@@ -37,6 +38,7 @@ module cluster_injection_unit
   logic [1:0]            prior_list_step;
   logic [5:0]            prior_list_index;
   logic                  prior_list_open;
+  logic [SEGMENT_BITS-1:0] prior_list_segment;
   logic                  word_waiting;
   logic [ENTRY_BITS-1:0] prior_word;
   logic [2:0]            prior_word_region;
@@ -50,6 +52,7 @@ module cluster_injection_unit
   logic [1:0]            list_step;
   logic [5:0]            list_index;
   logic                  list_open;
+  logic [SEGMENT_BITS-1:0] list_segment;
 
   logic                  word_valid;
   logic                  write_go;
@@ -119,11 +122,16 @@ module cluster_injection_unit
   // the port from a class method, and Yosys and synthesis split it out of the flops.
   always_ff @(posedge clk) begin
     port_valid <= inj_valid;
-    port_word <= inj_data[ENTRY_BITS-1:0];
+    port_word <= inj_data[INJ_WORD_BITS-1:0];
   end
 
   assign took = port_valid && port_ready;
   assign took_end = took && port_word[END_BIT];
+
+  // Number each list with its segment, counted in step-3 end markers since reset. The number
+  // takes the place of the host's tag in the buffer, so that a tile can tell a late list from
+  // the current segment's however late it comes.
+  assign port_entry = {port_word[END_BIT], prior_list_segment, port_word[ENTRY_SEGMENT_LOW-1:0]};
 
   assign inj_ready = took ? (port_word[END_BIT] ? ready_if_end : ready_if_word) : ready_if_idle;
 
@@ -133,10 +141,12 @@ module cluster_injection_unit
     list_step = prior_list_step;
     list_index = prior_list_index;
     list_open = prior_list_open;
+    list_segment = prior_list_segment;
     if (took_end) begin
       list_step = prior_list_step + 2'd1;
       if (prior_list_step == 2'd3) begin
         list_buffer = !prior_list_buffer;
+        list_segment = prior_list_segment + 1'b1;
       end
       list_index = '0;
       list_open = 1'b0;
@@ -148,7 +158,7 @@ module cluster_injection_unit
 
   assign word_valid = took_end || (took && (prior_list_index != LAST_INDEX)) || word_waiting;
   assign overflow_event = took && !port_word[END_BIT] && (prior_list_index == LAST_INDEX);
-  assign word = took ? port_word : prior_word;
+  assign word = took ? port_entry : prior_word;
   assign word_region = took ? {prior_list_buffer, prior_list_step} : prior_word_region;
   assign word_index = took ? prior_list_index : prior_word_index;
 
@@ -159,6 +169,7 @@ module cluster_injection_unit
       prior_list_step <= '0;
       prior_list_index <= '0;
       prior_list_open <= 1'b0;
+      prior_list_segment <= '0;
       word_waiting <= 1'b0;
       ready_if_idle <= 1'b0;
       ready_if_word <= 1'b0;
@@ -169,6 +180,7 @@ module cluster_injection_unit
       prior_list_step <= list_step;
       prior_list_index <= list_index;
       prior_list_open <= list_open;
+      prior_list_segment <= list_segment;
       word_waiting <= word_valid && !write_go;
       ready_if_idle <= stay_ready;
       ready_if_word <= take_ready;
@@ -186,7 +198,7 @@ module cluster_injection_unit
   assign write_go = word_valid && !read_turn[word_region[2]];
 
   // Write the word, then let the reader see it from the next cycle on
-  assign word_end = word[END_BIT];
+  assign word_end = word[ENTRY_END_BIT];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -73,7 +73,9 @@ module cluster_input_stage
 
   // Strip position and pad insertion
   assign at_boundary = (row == 7'd0) && (column == 12'd0) && !padding;
-  assign pad_start = drain_armed && at_boundary;
+  // An arm that reaches the stage at a strip boundary starts the pads at once, so that a cell
+  // arriving in the same cycle is dropped rather than starting a strip.
+  assign pad_start = (drain_armed || port_drain_arm) && at_boundary;
   assign insert_pad = padding || pad_start;
   assign take = port_valid && port_enable && !port_in_reset && !insert_pad;
   assign advance = take || insert_pad;

@@ -21,7 +21,15 @@ package prop_pkg;
   localparam int V2_BITS = 16;
   localparam int Q_BITS = 3;
 
-  // Injection entry as seen by a tile
-  localparam int ENTRY_BITS = 34;
+  // Injection word on the port
+  localparam int INJ_WORD_BITS = 34;
+  localparam int INJ_END_BIT = 33;
+
+  // Injection entry as seen by a tile: the word's amplitude, row and column, the list's segment
+  // number in place of the tag, and the end marker
+  localparam int SEGMENT_BITS = 32;
+  localparam int ENTRY_SEGMENT_LOW = 31;
+  localparam int ENTRY_END_BIT = ENTRY_SEGMENT_LOW + SEGMENT_BITS;
+  localparam int ENTRY_BITS = ENTRY_END_BIT + 1;
 
 endpackage

@@ -24,26 +24,26 @@ module tile_injection_match
   localparam int AMP_LOW = 0;
   localparam int ROW_LOW = 20;
   localparam int COLUMN_LOW = 27;
-  localparam int TAG_LOW = 31;
-  localparam int END_BIT = 33;
+  localparam int SEGMENT_LOW = ENTRY_SEGMENT_LOW;
+  localparam int END_BIT = ENTRY_END_BIT;
 
   logic [6:0] next_row;
   logic [3:0] segment_column;
-  logic [1:0] segment_tag;
+  logic [SEGMENT_BITS-1:0] segment_number;
   logic       segment_open;
   logic       new_column;
   logic       new_segment;
   logic [3:0] cell_column;
-  logic [1:0] cell_tag;
+  logic [SEGMENT_BITS-1:0] cell_segment;
 
   logic [6:0] row11;
   logic [3:0] column11;
-  logic [1:0] tag11;
+  logic [SEGMENT_BITS-1:0] segment11;
   logic       real11;
 
   logic [ENTRY_BITS-1:0] slot [2];
   logic [1:0]            slot_valid;
-  logic [1:0]            tag_equal;
+  logic [1:0]            segment_equal;
   logic [1:0]            position_equal;
   logic [1:0]            position_before;
   logic [1:0]            retire;
@@ -68,10 +68,10 @@ module tile_injection_match
 
   always_comb begin
     cell_column = segment_column;
-    cell_tag = segment_tag;
+    cell_segment = segment_number;
     if (new_column && new_segment) begin
       cell_column = 4'd0;
-      cell_tag = segment_tag + 2'd1;
+      cell_segment = segment_number + 1'b1;
     end else if (new_column && segment_open) begin
       cell_column = segment_column + 4'd1;
     end
@@ -81,12 +81,12 @@ module tile_injection_match
     if (rst) begin
       next_row <= 7'd0;
       segment_column <= 4'd0;
-      segment_tag <= 2'd0;
+      segment_number <= '0;
       segment_open <= 1'b0;
     end else if (valid10) begin
       next_row <= next_row + 7'd1;
       segment_column <= cell_column;
-      segment_tag <= cell_tag;
+      segment_number <= cell_segment;
       segment_open <= segment_open | new_column;
     end
   end
@@ -94,13 +94,15 @@ module tile_injection_match
   always_ff @(posedge stage11_clk) begin
     row11 <= next_row;
     column11 <= cell_column;
-    tag11 <= cell_tag;
+    segment11 <= cell_segment;
     real11 <= !pad10;
   end
 
   // Compare both queue entries with the cell
+  // The whole segment number is compared, so that a list that reaches the tile any number of
+  // segments late is dropped as late and never taken for the current segment's.
   for (genvar s = 0; s < 2; s++) begin : g_compare
-    assign tag_equal[s] = slot[s][TAG_LOW +: 2] == tag11;
+    assign segment_equal[s] = slot[s][SEGMENT_LOW +: SEGMENT_BITS] == segment11;
     assign position_equal[s] = {slot[s][COLUMN_LOW +: 4], slot[s][ROW_LOW +: 7]} == {column11, row11};
     assign position_before[s] = {slot[s][COLUMN_LOW +: 4], slot[s][ROW_LOW +: 7]} < {column11, row11};
   end
@@ -108,13 +110,13 @@ module tile_injection_match
   // Handle the head, and the second entry once an end marker retires
   assign evaluate = valid11 && real11;
 
-  assign retire[0] = evaluate && slot_valid[0] && slot[0][END_BIT] && !tag_equal[0];
-  assign match[0] = evaluate && slot_valid[0] && !slot[0][END_BIT] && tag_equal[0] && position_equal[0];
-  assign late[0] = evaluate && slot_valid[0] && !slot[0][END_BIT] && (!tag_equal[0] || position_before[0]);
+  assign retire[0] = evaluate && slot_valid[0] && slot[0][END_BIT] && !segment_equal[0];
+  assign match[0] = evaluate && slot_valid[0] && !slot[0][END_BIT] && segment_equal[0] && position_equal[0];
+  assign late[0] = evaluate && slot_valid[0] && !slot[0][END_BIT] && (!segment_equal[0] || position_before[0]);
 
-  assign retire[1] = retire[0] && slot_valid[1] && slot[1][END_BIT] && !tag_equal[1];
-  assign match[1] = retire[0] && slot_valid[1] && !slot[1][END_BIT] && tag_equal[1] && position_equal[1];
-  assign late[1] = retire[0] && slot_valid[1] && !slot[1][END_BIT] && (!tag_equal[1] || position_before[1]);
+  assign retire[1] = retire[0] && slot_valid[1] && slot[1][END_BIT] && !segment_equal[1];
+  assign match[1] = retire[0] && slot_valid[1] && !slot[1][END_BIT] && segment_equal[1] && position_equal[1];
+  assign late[1] = retire[0] && slot_valid[1] && !slot[1][END_BIT] && (!segment_equal[1] || position_before[1]);
 
   assign freed = retire | match | late;
 

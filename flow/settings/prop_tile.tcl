@@ -19,6 +19,11 @@ set pin_layer_free M4
 set pin_layer_over_macro M6
 set pin_layer_south M5
 
+# Keep the core of the RTL freeze
+# The outline was derived at 54% from the synthesis of R14 and is a locked goal of the block. A
+# mended RTL is placed into that outline, and its utilization is held to 52 to 56%.
+set outline_core_area_um2 8625.2
+
 # Power grid
 set supply_pin_layer M6
 set rail_width 0.018

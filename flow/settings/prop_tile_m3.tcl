@@ -1,5 +1,9 @@
 # prop_tile at three relaxation mechanisms (PRODUCT=m3), on top of flow/settings/prop_tile.tcl
 
+# Keep the derivative's core of R38
+# Derived at 54% from the synthesis at three mechanisms, and kept for the mended RTL.
+set outline_core_area_um2 10908.7
+
 # Repair data nets against the corrected transition limit
 # The derivative is held from the start to 75 ps of data transition and 10 ps of hold uncertainty,
 # which its flow SDC carries. At 60 ps, the released ratio of 80 to 100, long nets such as the west
