@@ -119,8 +119,9 @@ segment number form the segment tag.
 For every segment, in order, you send four lists: one for step 0 (tile 0),
 then steps 1, 2 and 3. A list holds at most 63 entries, sorted by position
 (column within the segment, then row), and always ends with an end marker,
-even when it is empty. Two entries of one step must lie at least 16 cells
-apart in cell order, across segment and strip boundaries too.
+even when it is empty. Two entries of one step must lie at least 16 real
+cells apart in cell order, across segment, strip and pass boundaries too. Pads
+do not count.
 
 Injection word
 ~~~~~~~~~~~~~~
@@ -131,8 +132,8 @@ Bits       Field         Meaning
 19:0       ``amp``       amplitude, signed, before the shot scale
 26:20      ``row``       row of the cell, 0 to 127
 30:27      ``col``       column within the segment, 0 to 15
-32:31      ``tag``       segment tag, segment number modulo 4
-33         ``end``       end marker of this step's list; other fields ignored but ``tag``
+32:31      ``tag``       segment tag, segment number modulo 4 (not read)
+33         ``end``       end marker of this step's list; other fields ignored
 63:34      reserved      zero
 =========  ============  ======================================================
 
@@ -144,10 +145,23 @@ written to buffer ``n mod 2``. Each buffer has four 64-entry regions, one per
 step. A region becomes busy with its first write and is released in the cycle
 after the unit hands its end marker to the tile's prefetch queue. ``inj_ready``
 is low while the region that the next word goes to still holds the list of
-segment ``n - 2``. A word is never lost for lack of space, except that a 64th
-word in a list that is not an end marker is dropped and counted in
-``INJ_OVERFLOW``. The amplitude is multiplied by ``SHOT_SCALE`` when the word
-is read from the buffer: ``sat20((amp * SHOT_SCALE) >>> 12)``.
+segment ``n - 2``. It rises within two cycles after the region is released,
+and it is also low for one cycle after a word whose write held back a read of
+the same buffer. A word is never lost for lack of space, except that every
+word after the 63rd of a list that is not an end marker is dropped and counted
+in ``INJ_OVERFLOW``. The amplitude is multiplied by ``SHOT_SCALE`` when the
+word is read from the buffer: ``sat20((amp * SHOT_SCALE) >>> 12)``. A write of
+``SHOT_SCALE`` applies to the words read after it. Up to two words of each
+tile's list may already have been read with the old value.
+
+A word enters its tile's prefetch queue 9 cycles after its transfer on
+``inj_data`` for tiles 0 and 1, and 10 cycles after it for tiles 2 and 3, when
+the queue has a free slot and the buffer is idle. Writes and the other tiles'
+reads of the same buffer add at most 8 cycles. When a slot is freed, the next
+word of the list, if it has been written, enters it 9 cycles later for tiles 0
+and 1 and 11 cycles later for tiles 2 and 3, with the same wait for the
+buffer. A tile matches its queue against cell ``k`` eleven cycles after it
+takes cell ``k + 258``.
 
 With the spacing rule above, a list of a segment of ``n`` cells holds at most
 ``min(63, n / 16)`` entries. Because the words arrive in step order, the lists
@@ -162,21 +176,27 @@ cell are dropped and counted as late.
 Matching in the tile
 ~~~~~~~~~~~~~~~~~~~~
 
-Each tile keeps the next two entries of its step in a prefetch queue. For the
-cell that it updates (a real cell, not a pad) it knows the segment tag, the
-column within the segment and the row. The head of the queue is handled as
-follows.
+The injection unit numbers each list with its segment number, which it counts
+in step-3 end markers since ``rst_n``, and passes the number to the tile with
+every entry. Each tile keeps the next two entries of its step in a prefetch
+queue. For the cell that it updates (a real cell, not a pad) it knows the
+segment number, the column within the segment and the row. The head of the
+queue is handled as follows.
 
-- An end marker whose tag equals the current segment's tag waits. Otherwise it
-  is retired, and the entry behind it is handled in the same cycle.
-- An entry whose tag and position equal the cell's adds its amplitude, with
-  saturation, and leaves the queue.
-- An entry whose tag differs from the current segment's, or whose position lies
-  before the cell's, is late. It is dropped and counted in ``INJ_LATE``
-  of its step.
+- An end marker whose segment number equals the current segment's waits.
+  Otherwise it is retired, and the entry behind it is handled in the same
+  cycle.
+- An entry whose segment number and position equal the cell's adds its
+  amplitude, with saturation, and leaves the queue.
+- An entry whose segment number differs from the current segment's, or whose
+  position lies before the cell's, is late. It is dropped and counted in
+  ``INJ_LATE`` of its step.
 - Any other entry waits.
 
-Pad cells neither match nor retire entries.
+Pad cells neither match nor retire entries. Both counts are 32 bits wide and
+wrap, so a list is taken for the current segment's only when it reaches its
+tile a multiple of 2\ :sup:`32` segments late. At the shortest segment (128
+cells) that is more than eight minutes of stream.
 
 Drain
 -----
@@ -213,7 +233,10 @@ The port is a four-phase handshake on ``cfg_clk``. You set ``reg_write``,
 a write). You then lower ``reg_req``, and the port lowers ``reg_ack``. You may
 raise ``reg_req`` again once ``reg_ack`` is low. Every access is performed in
 the ``clk`` domain, exactly once, within four ``cfg_clk`` cycles of the edge
-that samples ``reg_req`` high, and before ``reg_ack`` rises.
+that samples ``reg_req`` high, and before ``reg_ack`` rises. Outside resets,
+``reg_ack`` rises at most five ``cfg_clk`` cycles after the edge that samples
+``reg_req`` high, and falls at most five cycles after the edge that samples it
+low.
 
 Register map
 ~~~~~~~~~~~~
@@ -226,8 +249,9 @@ Address    Name               Access  Reset       Contents
 =========  =================  ======  ==========  =======================================
 0x000      ``ID``             RO      see text    ``0x5052_0000 + 256*MECHANISMS + 1``
 0x001      ``CONTROL``        RW      0           [0] ``ENABLE``, [1] ``DRAIN``
-0x002      ``STATUS``         RO/W1C  0           [0] enabled, [1] drain armed, [2] pads being
-                                                  inserted, [3] ``REFUSED`` (sticky, write 1 to clear)
+0x002      ``STATUS``         RO/W1C  0           [0] enabled, [1] drain armed or pads being inserted
+                                                  (as ``CONTROL.DRAIN``), [2] pads being inserted,
+                                                  [3] ``REFUSED`` (sticky, write 1 to clear)
 0x003      ``STRIP_COLUMNS``  RW      16          [11:0] columns per strip, 1 to 4095
 0x004      ``SHOT_SCALE``     RW      0x1000      [15:0] amplitude scale, unsigned, ``/ 2**12``
 0x005      ``IN_DROPPED``     RO/WC   0           cells dropped at the input
@@ -238,26 +262,31 @@ Address    Name               Access  Reset       Contents
 0x100+i    ``QTABLE``         RW      0           i = 4*class + mechanism: [15:0] ``a``, [31:16] ``b``
 =========  =================  ======  ==========  =======================================
 
-Counters are 32 bits wide and stop at their maximum. WC means that a write of
-any value clears the counter. A write to ``QTABLE`` for a mechanism that is not
-built has no effect, and such an entry reads as zero.
+Bits outside the fields read as 0, and writes to them are ignored. Counters are
+32 bits wide and stop at their maximum. WC means that a write of any value
+clears the counter. ``IN_DROPPED``, ``OUT_CELLS`` and ``INJ_OVERFLOW`` count an
+event within four ``clk`` cycles of the cycle in which its cell or word is at
+the port. A ``QTABLE`` entry of a mechanism that is not built reads as zero,
+and a write to it while ``ENABLE`` is 0 has no effect.
 
 Rules for writes:
 
 - ``ENABLE`` takes effect in the ``clk`` cycle in which the write is performed.
   The first cell taken after it is row 0 of column 0 of a strip. Cells that
-  arrive while the cluster is disabled are dropped and counted. With
-  ``ENABLE`` at 0 no real cell is taken, but a drain that is armed or running
-  goes on. Clear ``ENABLE`` only after a drain has ended. If you clear it
-  while a strip is in progress, that strip is abandoned, and the output cells
-  and the ``OUT_CELLS`` and ``OUT_STRIPS`` counters are undefined until the
-  next ``rst_n``, because the tiles still hold part of the strip.
+  arrive while the cluster is disabled are dropped and counted. Writing 1 while
+  ``ENABLE`` is 1 changes nothing. With ``ENABLE`` at 0 no real cell is taken,
+  but a drain that is armed or running goes on. Clear ``ENABLE`` only after a
+  drain has ended. If you clear it while a strip is in progress, that strip is
+  abandoned, and the output cells and the ``OUT_CELLS`` and ``OUT_STRIPS``
+  counters are undefined until the next ``rst_n``, because the tiles still hold
+  part of the strip.
 - ``DRAIN`` written as 1 arms a drain. It reads as 1 until the last pad has been
-  inserted. A second arm while one is pending has no effect. Writing 0 has no
-  effect.
+  inserted. A second arm before the last pad has been inserted has no effect.
+  Writing 0 has no effect.
 - ``QTABLE`` and ``STRIP_COLUMNS`` may be written only while ``ENABLE`` is 0. A
-  write while it is 1, or a write of 0 to ``STRIP_COLUMNS``, is acknowledged,
-  has no effect, and sets ``STATUS.REFUSED``.
+  write while it is 1, also to ``QTABLE`` for a mechanism that is not built,
+  or a write whose bits 11:0 are 0 to ``STRIP_COLUMNS``, is acknowledged, has
+  no effect, and sets ``STATUS.REFUSED``.
 - Every ``QTABLE`` write that takes effect is sent once down the configuration
   chain and reaches all four tiles within 16 cycles.
 
@@ -303,7 +332,19 @@ after the reset ends. While ``cfg_rst_n`` is asserted, as seen through its
 synchronizer in the ``clk`` domain, no new request is performed.
 
 No port takes a transfer while the logic behind it is in reset: cells and
-injection words are dropped, and ``inj_ready`` is low.
+injection words are dropped, and ``inj_ready`` is low. For up to four ``clk``
+cycles after ``rst_n`` falls, while it passes its synchronizer, cells can still
+leave on ``out_data`` with correct data and ``inj_ready`` can stay high. Words
+taken then are emptied by the reset.
+
+A request sampled in the first three ``cfg_clk`` cycles after ``rst_n`` falls is
+either taken as in flight (acknowledged once and never performed) or held and
+performed after the reset. A request whose ``reg_req`` falls while ``cfg_rst_n``
+is low may have been performed or not. If it was, it was performed within four
+``cfg_clk`` cycles of the edge that sampled ``reg_req`` high. When both resets
+are applied, a request in flight is acknowledged after them, a read with zero,
+and is never performed after them. A request raised during them is taken after
+them.
 
 Tile ports (prop_tile)
 ----------------------
@@ -330,7 +371,8 @@ Port                   Dir    Width   Meaning
 ``cfg_out_addr``       out    8
 ``cfg_out_data``       out    32
 ``inj_valid``          in     1       an entry on ``inj_entry``
-``inj_entry``          in     34      the injection word's bits 33:0, amplitude already scaled
+``inj_entry``          in     64      [30:0] the injection word's bits 30:0, amplitude already
+                                      scaled, [62:31] the list's segment number, [63] end marker
 ``inj_ready``          out    1       one-cycle pulse for each freed slot of the prefetch queue
 ``inj_late``           out    1       one-cycle pulse for each late entry dropped
 ``scan_en``            in     1       scan shift enable, also the clock gates' test enable
