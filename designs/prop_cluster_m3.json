@@ -51,8 +51,8 @@
       "+test=workload",
       "+test=vectors",
       "+test=registers +seed=2",
-      "+test=drain",
-      "+test=inject",
+      "+test=drain,drain_arm",
+      "+test=inject,late_lists",
       "+test=capacity",
       "+test=rst_sweep",
       "+test=cfg_rst_sweep",

@@ -38,6 +38,7 @@
       "+test=classes",
       "+test=inject",
       "+test=late_pair",
+      "+test=late_segments",
       "+test=config",
       "+test=reset +seed=3",
       "+test=vectors"

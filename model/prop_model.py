@@ -5,6 +5,7 @@ ALIGN_CELLS = 258
 SEGMENT_COLUMNS = 16
 PAD_COLUMNS = 9
 LIST_ENTRIES = 63
+SEGMENT_MASK = (1 << 32) - 1
 MAX20 = (1 << 19) - 1
 MIN20 = -(1 << 19)
 
@@ -79,27 +80,35 @@ def step_cell(word, near, far, qtable, mechanisms, amp=None):
 # Injection entries
 
 class Entry:
-    def __init__(self, amp=0, row=0, col=0, tag=0, end=False, hold=None):
+    def __init__(self, amp=0, row=0, col=0, segment=0, end=False, hold=None):
         self.amp = amp
         self.row = row
         self.col = col
-        self.tag = tag
+        # Segment number of the list, which the port word carries only as its two-bit tag
+        self.segment = segment
         self.end = end
         # Updated cell index before which the entry has not reached the tile
         self.hold = hold
 
     def word(self):
+        """Injection word on the cluster port."""
         return ((self.amp & 0xFFFFF) | self.row << 20 | self.col << 27
-                | self.tag << 31 | int(self.end) << 33)
+                | (self.segment % 4) << 31 | int(self.end) << 33)
+
+    def entry_word(self):
+        """Entry on the tile port, with the whole segment number."""
+        return ((self.amp & 0xFFFFF) | self.row << 20 | self.col << 27
+                | (self.segment & SEGMENT_MASK) << 31 | int(self.end) << 63)
 
     @classmethod
     def from_word(cls, word):
+        # Only the tag of the segment number is on the port
         return cls(signed(word, 20), (word >> 20) & 0x7F, (word >> 27) & 0xF,
                    (word >> 31) & 0x3, bool(word >> 33 & 1))
 
 
 def end_marker(segment):
-    return Entry(tag=segment % 4, end=True)
+    return Entry(segment=segment, end=True)
 
 
 # One tile
@@ -149,7 +158,7 @@ class Tile:
             starts = row == 0 and column % SEGMENT_COLUMNS == 0
             if starts:
                 self.segments += 1
-            segment = self.segments - 1
+            segment = (self.segments - 1) & SEGMENT_MASK
         return strip, column, row, segment
 
     def _neighbour(self, k, offset):
@@ -171,23 +180,23 @@ class Tile:
                self._neighbour(k, 2) if row <= ROWS - 3 else 0,
                self._neighbour(k, -2 * ROWS),
                self._neighbour(k, 2 * ROWS)]
-        amp = None if pad else self._match(k, segment % 4, (column % SEGMENT_COLUMNS) * ROWS + row)
+        amp = None if pad else self._match(k, segment, (column % SEGMENT_COLUMNS) * ROWS + row)
         return k, sof, pad, step_cell(word, near, far, self.qtable, self.mechanisms, amp)
 
-    def _match(self, k, tag, position):
+    def _match(self, k, segment, position):
         # Handle the head, and the entry behind a retired end marker
         for _ in range(2):
             if not self.queue or (self.queue[0].hold is not None and k < self.queue[0].hold):
                 return None
             head = self.queue[0]
             if head.end:
-                if head.tag == tag:
+                if head.segment == segment:
                     return None
                 self.queue.pop(0)
                 self.events.append((k, "retire"))
                 continue
             head_position = head.col * ROWS + head.row
-            if head.tag != tag or head_position < position:
+            if head.segment != segment or head_position < position:
                 self.queue.pop(0)
                 self.late += 1
                 self.events.append((k, "late"))
@@ -232,14 +241,20 @@ class Cluster:
             self.qtable[index] = data & 0xFFFFFFFF
 
     def split_lists(self, words):
-        """Route injection words to the four steps, scaled, as the tiles receive them."""
+        """Route injection words to the four steps, scaled and numbered, as the tiles receive them."""
         steps = [[], [], [], []]
         step = 0
         count = 0
+        segment = 0
         for word in words:
             entry = Entry.from_word(word)
+
+            # Number the list by step-3 end markers since reset, in place of the host's tag
+            entry.segment = segment
             if entry.end:
                 steps[step].append(entry)
+                if step == 3:
+                    segment = (segment + 1) & SEGMENT_MASK
                 step = (step + 1) % 4
                 count = 0
                 continue

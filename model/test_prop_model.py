@@ -107,13 +107,13 @@ def test_edge_cell():
 
 
 def test_injection_matching():
-    print("checking end markers, tags and a late entry")
+    print("checking end markers, segment numbers and a late entry")
     strips = [cell for _ in range(3) for cell in impulse_strip(1, (0, 200), 0)]
     entries = [
-        pm.Entry(amp=50, col=0, row=5, tag=0), pm.end_marker(0),
+        pm.Entry(amp=50, col=0, row=5, segment=0), pm.end_marker(0),
         pm.end_marker(1),
-        pm.Entry(amp=70, col=0, row=0, tag=2), pm.Entry(amp=9, col=0, row=3, tag=2, hold=256 + 20),
-        pm.Entry(amp=-80, col=0, row=90, tag=2), pm.end_marker(2),
+        pm.Entry(amp=70, col=0, row=0, segment=2), pm.Entry(amp=9, col=0, row=3, segment=2, hold=256 + 20),
+        pm.Entry(amp=-80, col=0, row=90, segment=2), pm.end_marker(2),
     ]
     cells, tile = released(strips, entries)
     assert cells[5]["p"] == 50
@@ -122,6 +122,42 @@ def test_injection_matching():
     assert cells[256 + 90]["p"] == -80
     assert tile.late == 1
     assert [kind for _, kind in tile.events] == ["match", "retire", "retire", "match", "late", "match"]
+
+
+def test_late_segments():
+    print("checking lists that reach the tile four and eight segments late")
+
+    # Lists of segments 0 and 5 reach the tile at row 20 of segments 4 and 13, behind them an end
+    # marker of segment 9 and the current segment's list. Each late list has the tag of the segment
+    # that it reaches.
+    strips = [cell for _ in range(16) for cell in impulse_strip(1, (0, 200), 0)]
+    entries = [
+        pm.Entry(amp=3000, col=0, row=100, segment=0, hold=4 * 128 + 20), pm.end_marker(0),
+        pm.Entry(amp=-4000, col=0, row=110, segment=4), pm.end_marker(4),
+        pm.Entry(amp=5000, col=0, row=60, segment=5, hold=13 * 128 + 20), pm.end_marker(5),
+        pm.end_marker(9),
+        pm.Entry(amp=6000, col=0, row=90, segment=13), pm.end_marker(13),
+    ]
+    cells, tile = released(strips, entries)
+    assert tile.late == 2
+    assert [kind for _, kind in tile.events] == ["late", "retire", "match", "retire", "late", "retire", "retire",
+                                                 "match", "retire"]
+    hits = {k: cell["p"] for k, cell in cells.items() if cell["p"]}
+    assert hits == {4 * 128 + 110: -4000, 13 * 128 + 90: 6000}
+
+    # The unit numbers lists by step-3 end markers and never reads the tag
+    cluster = pm.Cluster(MECHANISMS)
+    words = []
+    for segment in range(6):
+        for step in range(4):
+            if step == 3:
+                words.append(pm.Entry(amp=1, row=segment, segment=0).word())
+            words.append(pm.Entry(segment=0, end=True).word())
+    steps = cluster.split_lists(words)
+    assert [entry.segment for entry in steps[3] if not entry.end] == list(range(6))
+    assert [entry.segment for entry in steps[0]] == list(range(6))
+    assert pm.Entry(amp=-1, row=127, col=15, segment=0xFFFFFFFF, end=True).entry_word() == (
+        0xFFFFF | 127 << 20 | 15 << 27 | 0xFFFFFFFF << 31 | 1 << 63)
 
 
 def test_mechanisms():

@@ -24,6 +24,7 @@ module prop_cluster_tb;
 
   // Chain timing
   localparam int CHAIN_ALIGN = 4 * ALIGN_CELLS;
+  localparam int TILE_LATENCY = ALIGN_CELLS + 14;
   localparam int PORT_LATENCY = 1094;
   localparam int LATENCY_TARGET = 1106;
   localparam int PAD_CELLS = PAD_COLUMNS * STRIP_ROWS;
@@ -35,6 +36,7 @@ module prop_cluster_tb;
   localparam int PROFILE_MIXED = 0;
   localparam int PROFILE_SMALL = 1;
   localparam int PROFILE_EXTREME = 2;
+  localparam int PROFILE_ZERO = 3;
   localparam int DENSITY_NONE = 0;
   localparam int DENSITY_SPARSE = 1;
   localparam int DENSITY_FULL = 2;
@@ -148,6 +150,7 @@ module prop_cluster_tb;
   int pending_time[$];
   logic [127:0] pending_word[$];
   int resolve_request;
+  bit resolve_pads;
   int resolve_target;
   int resolve_req_cycle;
   int resolve_ack_cycle;
@@ -273,6 +276,7 @@ module prop_cluster_tb;
 
     static function logic [127:0] random_cell(input int profile);
       logic [127:0] word;
+      if (profile == PROFILE_ZERO) return '0;
       word = {random32(), random32(), random32(), random32()};
       word[19:0] = random_field(profile);
       word[39:20] = random_field(profile);
@@ -406,18 +410,25 @@ module prop_cluster_tb;
       endcase
     endfunction
 
-    // Split the cells sent during an enable write
+    // Split the cells sent during an enable write, which may also start a pad strip
     static function void resolve_enable(input int dropped);
       int low;
       int high;
+      int earlier;
       low = 0;
       high = 0;
       foreach (pending_time[i]) begin
         if (pending_time[i] < resolve_req_cycle + 2) low++;
         if (pending_time[i] <= resolve_ack_cycle) high++;
       end
-      if (dropped < low || dropped > high)
-        fail($sformatf("IN_DROPPED %0d after the enable, expected %0d to %0d", dropped, low, high));
+      earlier = resolve_pads ? dropped - PAD_CELLS : dropped;
+      if (earlier < low || earlier > high)
+        fail($sformatf("IN_DROPPED %0d after the enable, expected %0d to %0d", dropped, low + dropped - earlier,
+                       high + dropped - earlier));
+
+      // Start the pads with the cell of the write cycle
+      if (resolve_pads && earlier >= 0 && earlier < pending_time.size()) schedule_pads(pending_time[earlier], 0);
+      resolve_pads = 1'b0;
       foreach (pending_time[i]) begin
         if (i < dropped) in_dropped_model++;
         else take_cell(pending_time[i], pending_word[i]);
@@ -483,8 +494,8 @@ module prop_cluster_tb;
         fail($sformatf("no output for cell %0d of its strip", model_position(seq_index[j])));
       end else begin
         if (out_data !== expected)
-          fail($sformatf("cell %0d of its strip: out_data %h, expected %h", model_position(seq_index[j]),
-                         out_data, expected));
+          fail($sformatf("cell %0d of strip %0d: out_data %h, expected %h", model_position(seq_index[j]),
+                         model_strip(seq_index[j]), out_data, expected));
         for (int l = 0; l < 3; l++) if (expected[40 + 20 * l +: 20] != '0) memory_active[l]++;
         if (vector_active) begin
           if (out_data !== vector_out[vector_index])
@@ -1073,6 +1084,82 @@ module prop_cluster_tb;
       check_registers("after the table loads", 1'b1);
     endtask
 
+    // Lists of a pass that tile 3 receives four segments after their own, each under the tag of the
+    // segment it is in. Those of segments 0 to 3 must be dropped as late, and those of segments 4 and
+    // 5 must still add at their own cells.
+    static task test_late_lists();
+      int first_serial;
+      int gate;
+      int words_before;
+      words_before = inj_words_taken;
+      write_strip_columns(1);
+      write_shot_scale(32'h1000);
+      enable_cluster();
+
+      // Hold every list until tile 3 takes the cell that completes row 32 of segment 4
+      first_serial = cells_queued;
+      gate = first_serial + 3 + 3 * TILE_LATENCY + 4 * STRIP_ROWS + 32 + ALIGN_CELLS;
+      for (int segment = 0; segment < 16; segment++) begin
+        for (int step = 0; step < 3; step++) send_list(segment, step, gate, 1'b0);
+        if (segment < 6) stage_entry(3, 100 + segment, 20'(1000 + segment));
+        send_list(segment, 3, gate, segment < 4);
+      end
+      host_segment = 16;
+      host_cells = 16 * STRIP_ROWS;
+      queue_cells(16 * STRIP_ROWS, PROFILE_ZERO);
+      note($sformatf("16 strips of one column queued, lists held until cycle %0d of them", gate - first_serial));
+
+      // Drain in the last strip
+      arm_drain_in_strip(first_serial + 15 * STRIP_ROWS, first_serial + 16 * STRIP_ROWS);
+      wait_drained(4000);
+      note($sformatf("late lists drained, %0d injection words taken", inj_words_taken - words_before));
+      reg_expect(REG_INJ_LATE + 12'd3, 32'd4, "INJ_LATE3 after lists four segments late");
+      disable_cluster();
+      check_registers("after the late lists", 1'b0);
+    endtask
+
+    // Drain armed with the enable while no strip is in progress, with a cell in every cycle. The pads
+    // start in the cycle of the write, so that no strip starts ahead of them.
+    static task test_drain_arm();
+      int stream_start;
+      int dropped;
+      logic [31:0] value;
+      write_strip_columns(2);
+      wait_cycles(20);
+
+      // Stream cells from before the write until two strips have been taken after the pads
+      @(posedge clk);
+      stream_start = cells_presented;
+      enable_mode = 2;
+      resolve_pads = 1'b1;
+      pass_taken = 0;
+      resolve_target = 2 * 2 * STRIP_ROWS;
+      filler_profile = PROFILE_MIXED;
+      filler_left = 100000;
+      wait_cycles(random_range(0, 30));
+      write_control(1'b1, 1'b1);
+      resolve_req_cycle = req_cycle;
+      resolve_ack_cycle = ack_cycle;
+      reg_read32(REG_STATUS, value);
+      if (value !== 32'h7)
+        fail($sformatf("STATUS reads %h right after ENABLE and DRAIN were written, expected 00000007", value));
+
+      // Count the drops once the pads are over, then take the cells that follow them
+      while (!(now > resolve_ack_cycle + PAD_CELLS + 8)) @(posedge clk);
+      reg_read32(REG_IN_DROPPED, value);
+      dropped = int'(value);
+      @(posedge clk);
+      resolve_request = dropped;
+      @(posedge clk);
+      note($sformatf("drain armed with the enable: %0d cells dropped, %0d of them at the pads", dropped, PAD_CELLS));
+
+      // Drain again in the second strip
+      arm_drain_in_strip(stream_start + dropped + 2 * STRIP_ROWS, stream_start + dropped + 4 * STRIP_ROWS);
+      wait_drained(6000);
+      disable_cluster();
+      check_registers("after the drain armed at a strip boundary", 1'b0);
+    endtask
+
     // Register map, write rules and a saturating pass
     static task test_registers();
       logic [11:0] unmapped [$];
@@ -1248,7 +1335,7 @@ module prop_cluster_tb;
       reg_expect(REG_STATUS, 32'h0, "STATUS after a drain with no strip in progress");
       reg_expect(REG_CONTROL, 32'h0, "CONTROL after a drain with no strip in progress");
 
-      // Run a pass that continues the segment tags
+      // Run a pass that continues the segment numbers
       enable_cluster();
       run_pass(1, 16, DENSITY_SPARSE, GATE_ADVANCE, PROFILE_MIXED, 1'b1);
       wait_drained(4000);
@@ -2215,6 +2302,8 @@ module prop_cluster_tb;
   end
 
   initial begin
+    string test_list[$];
+    int start;
     errors = 0;
     now = 0;
     bench_live = 1'b0;
@@ -2289,31 +2378,55 @@ module prop_cluster_tb;
     req_start_time = 0.0;
     strip_count = 0;
     resolve_target = 0;
+    resolve_pads = 1'b0;
 
     bench::note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
     bench::start_up();
-    case (test_name)
-      "workload", "vectors", "enable": max_cycles = 40000;
-      "registers", "drain", "capacity", "resets", "abandon", "qtable": max_cycles = 70000;
-      "cfg_rst_sweep": max_cycles = 120000;
-      "rst_sweep": max_cycles = 160000;
-      default: max_cycles = 200000;
-    endcase
-    case (test_name)
-      "workload": bench::test_workload();
-      "vectors": bench::test_vectors();
-      "registers": bench::test_registers();
-      "drain": bench::test_drain();
-      "inject": bench::test_inject();
-      "capacity": bench::test_capacity();
-      "rst_sweep": bench::test_rst_sweep();
-      "cfg_rst_sweep": bench::test_cfg_rst_sweep();
-      "resets": bench::test_resets();
-      "enable": bench::test_enable();
-      "abandon": bench::test_abandon();
-      "qtable": bench::test_qtable();
-      default: bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Split a list such as drain,drain_arm
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    max_cycles = 0;
+    foreach (test_list[i]) begin
+      case (test_list[i])
+        "workload", "vectors", "enable", "late_lists", "drain_arm": max_cycles += 40000;
+        "registers", "drain", "capacity", "resets", "abandon", "qtable": max_cycles += 70000;
+        "cfg_rst_sweep": max_cycles += 120000;
+        "rst_sweep": max_cycles += 160000;
+        default: max_cycles += 200000;
+      endcase
+    end
+
+    // Run the tests in order, each after rst_n
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        bench::pulse_rst(reset_cycles);
+        bench::note($sformatf("rst_n applied, test %s", test_list[i]));
+      end
+      case (test_list[i])
+        "workload": bench::test_workload();
+        "vectors": bench::test_vectors();
+        "registers": bench::test_registers();
+        "drain": bench::test_drain();
+        "drain_arm": bench::test_drain_arm();
+        "inject": bench::test_inject();
+        "late_lists": bench::test_late_lists();
+        "capacity": bench::test_capacity();
+        "rst_sweep": bench::test_rst_sweep();
+        "cfg_rst_sweep": bench::test_cfg_rst_sweep();
+        "resets": bench::test_resets();
+        "enable": bench::test_enable();
+        "abandon": bench::test_abandon();
+        "qtable": bench::test_qtable();
+        default: bench::fail($sformatf("unknown test %s", test_list[i]));
+      endcase
+    end
     bench::finish_run();
   end
 

@@ -21,6 +21,7 @@ package prop_cluster_tb_model;
   int strip_done [MAX_STRIPS][5];
   ref_qtable_t strip_qtable [MAX_STRIPS];
   int strip_count;
+  int strip_reset_count;
   int strip_fill;
   int current_strip;
 
@@ -42,6 +43,7 @@ package prop_cluster_tb_model;
   // Clear after a clk reset
   function automatic void model_clear();
     strip_fill = 0;
+    strip_reset_count = strip_count;
     taken_count = 0;
     segment_count = 0;
     inj_plan.delete();
@@ -153,6 +155,11 @@ package prop_cluster_tb_model;
   // Position of a taken cell within its strip
   function automatic int model_position(input int index);
     return index - strip_base[cell_strip[index & MODEL_MASK]];
+  endfunction
+
+  // Strip of a taken cell, counted since the last clk reset
+  function automatic int model_strip(input int index);
+    return (cell_strip[index & MODEL_MASK] - strip_reset_count % MAX_STRIPS + MAX_STRIPS) % MAX_STRIPS;
   endfunction
 
   function automatic bit model_last_of_strip(input int index);

@@ -42,7 +42,7 @@ module prop_tile_tb;
   logic [7:0] cfg_out_addr;
   logic [31:0] cfg_out_data;
   logic inj_valid;
-  logic [33:0] inj_entry;
+  logic [63:0] inj_entry;
   logic inj_ready;
   logic inj_late;
   logic scan_en;
@@ -106,7 +106,7 @@ module prop_tile_tb;
 
   // Reference state
   typedef struct {
-    logic [33:0] entry;
+    logic [63:0] entry;
     bit held;
     int hold_taken;
   } entry_t;
@@ -186,7 +186,7 @@ module prop_tile_tb;
   int vector_index;
   logic [129:0] vector_in [2048];
   logic [129:0] vector_out [2048];
-  logic [33:0] vector_inj [64];
+  logic [63:0] vector_inj [64];
   logic [31:0] vector_qtable [32];
   logic [31:0] vector_params [8];
 
@@ -251,7 +251,7 @@ module prop_tile_tb;
   endtask
 
   // Handle the head of the prefetch queue for one updated cell
-  task automatic match_entry(int tag, int position, output bit hit, output logic signed [19:0] amp);
+  task automatic match_entry(int segment, int position, output bit hit, output logic signed [19:0] amp);
     entry_t head;
     int head_position;
     hit = 1'b0;
@@ -261,14 +261,14 @@ module prop_tile_tb;
     for (int pass = 0; pass < 2; pass++) begin
       if (queued.size() == 0) return;
       head = queued[0];
-      if (head.entry[33]) begin
-        if (int'(head.entry[32:31]) == tag) return;
+      if (head.entry[63]) begin
+        if (head.entry[62:31] == 32'(segment)) return;
         void'(queued.pop_front());
         free_slot(1'b0, head.held);
         continue;
       end
       head_position = int'(head.entry[30:27]) * ROWS + int'(head.entry[26:20]);
-      if (int'(head.entry[32:31]) != tag || head_position < position) begin
+      if (head.entry[62:31] != 32'(segment) || head_position < position) begin
         void'(queued.pop_front());
         free_slot(1'b1, head.held);
         return;
@@ -334,7 +334,7 @@ module prop_tile_tb;
     hit = 1'b0;
     amp = '0;
     if (!ring_pad[slot]) begin
-      match_entry(ring_segment[slot] % 4, (column % 16) * ROWS + row, hit, amp);
+      match_entry(ring_segment[slot], (column % 16) * ROWS + row, hit, amp);
       if (qtable_unknown[4 * ref_word_q(ring_word[slot]) +: 4] != 4'd0)
         bench_error("a cell uses a table entry of unknown value");
     end
@@ -551,7 +551,7 @@ module prop_tile_tb;
       spent++;
     end else begin
       inj_valid = 1'b0;
-      inj_entry = {2'($urandom), $urandom};
+      inj_entry = {$urandom, $urandom};
       sent_held = 1'b0;
     end
 
@@ -644,7 +644,7 @@ module prop_tile_tb;
     item.entry[19:0] = amp;
     item.entry[26:20] = 7'(position % ROWS);
     item.entry[30:27] = 4'(position / ROWS);
-    item.entry[32:31] = 2'(segment % 4);
+    item.entry[62:31] = 32'(segment);
     item.held = held;
     item.hold_taken = hold_taken;
     send_list.push_back(item);
@@ -655,8 +655,8 @@ module prop_tile_tb;
     entry_t item;
     item.entry = '0;
     item.entry[30:0] = 31'($urandom);
-    item.entry[32:31] = 2'(segment % 4);
-    item.entry[33] = 1'b1;
+    item.entry[62:31] = 32'(segment);
+    item.entry[63] = 1'b1;
     item.held = held;
     item.hold_taken = hold_taken;
     send_list.push_back(item);
@@ -806,7 +806,7 @@ module prop_tile_tb;
     int base;
     load_table(MODE_SMALL);
 
-    // Segments 0 to 3 empty, one entry in segment 4 with tag 0
+    // Segments 0 to 3 empty, one entry in segment 4
     $display("inject: empty lists before the only entry");
     for (int segment = 0; segment < 4; segment++) queue_end(segment);
     queue_entry(4, 10, 20'sd30000);
@@ -836,7 +836,7 @@ module prop_tile_tb;
     send_strip(1, MODE_SMALL, 0);
 
     // Entries of segment 8 held until the tile updates segment 9
-    $display("inject: late entry by tag");
+    $display("inject: late entry by segment");
     base = 9 * ROWS;
     queue_entry(8, 30, 20'sd1111);
     queue_entry(8, 120, 20'sd2222, 1'b1, base + ALIGN + 30);
@@ -855,7 +855,7 @@ module prop_tile_tb;
     send_strip(1, MODE_SMALL, 0);
 
     // Same position in segments two and four apart
-    $display("inject: same position under different tags");
+    $display("inject: same position in segments two and four apart");
     queue_entry(11, 64, 20'sd6666);
     queue_end(11);
     queue_end(12);
@@ -928,6 +928,38 @@ module prop_tile_tb;
 
     if (late_events != 4 || match_events != 1)
       mismatch($sformatf("directed case gave %0d late entries and %0d matches, expected 4 and 1", late_events, match_events));
+  endtask
+
+  // Lists that reach the tile whole segments late, with the same two bits of the segment number
+  // as the current one. Each must be dropped as late and never taken for the current segment's.
+  task automatic test_late_segments();
+    load_table(MODE_RANDOM);
+    for (int index = 0; index < 16 * ROWS; index++) begin
+      if (index == 4 * ROWS + 20 + ALIGN) begin
+        $display("late_segments: the list of segment 0 in segment 4");
+        idle(LATENCY + 10);
+        queue_entry(0, 100, 20'sd150000);
+        queue_end(0);
+        queue_entry(4, 110, -20'sd4321);
+        queue_end(4);
+        idle(10);
+      end
+      if (index == 13 * ROWS + 20 + ALIGN) begin
+        $display("late_segments: the list of segment 5 and an end marker of segment 9 in segment 13");
+        idle(LATENCY + 10);
+        queue_entry(5, 60, -20'sd200000);
+        queue_end(5);
+        queue_end(9);
+        queue_entry(13, 90, 20'sd2468);
+        queue_end(13);
+        idle(10);
+      end
+      tick(1'b1, index % ROWS == 0, 1'b0, make_word(MODE_RANDOM, 0, index % ROWS));
+    end
+    flush();
+
+    if (late_events != 2 || match_events != 2)
+      mismatch($sformatf("directed case gave %0d late entries and %0d matches, expected 2 and 2", late_events, match_events));
   endtask
 
   // Configuration writes and their forwarding
@@ -1081,6 +1113,7 @@ module prop_tile_tb;
       "classes": test_classes();
       "inject": test_inject();
       "late_pair": test_late_pair();
+      "late_segments": test_late_segments();
       "config": test_config();
       "reset": test_reset();
       "vectors": test_vectors();

@@ -233,7 +233,7 @@ module four_state_tb;
   wire [7:0]   cfg_out_addr;
   wire [31:0]  cfg_out_data;
   reg          inj_valid;
-  reg  [33:0]  inj_entry;
+  reg  [63:0]  inj_entry;
   wire         inj_ready;
   wire         inj_late;
   wire [3:0]   scan_out;
@@ -280,15 +280,15 @@ module four_state_tb;
   end
 
   // Injection entries: a match at row 5, a late one at row 2 and an end marker
-  reg [33:0] entries [3];
+  reg [63:0] entries [3];
   integer entry_index;
   integer credits;
   integer cells_sent;
 
   initial begin
-    entries[0] = {1'b0, 2'd0, 4'd0, 7'd5, 20'd1000};
-    entries[1] = {1'b0, 2'd0, 4'd0, 7'd2, 20'd2000};
-    entries[2] = {1'b1, 2'd0, 31'd0};
+    entries[0] = {1'b0, 32'd0, 4'd0, 7'd5, 20'd1000};
+    entries[1] = {1'b0, 32'd0, 4'd0, 7'd2, 20'd2000};
+    entries[2] = {1'b1, 32'd0, 31'd0};
   end
 
   // Drive the inputs between edges
@@ -307,7 +307,7 @@ module four_state_tb;
         credits = credits - 1;
       end else begin
         inj_valid <= 1'b0;
-        inj_entry <= 34'd0;
+        inj_entry <= 64'd0;
       end
       if (since_release >= 20 && cells_sent < 310 && $random(seed) % 8 != 0) begin
         in_valid <= 1'b1;
@@ -367,7 +367,7 @@ module four_state_tb;
     cfg_in_addr = 8'd0;
     cfg_in_data = 32'd0;
     inj_valid = 1'b0;
-    inj_entry = 34'd0;
+    inj_entry = 64'd0;
     repeat (4) @(negedge clk);
     checking <= 1'b1;
     $display("reset held for 4 cycles, checking from here");

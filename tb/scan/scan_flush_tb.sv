@@ -62,7 +62,7 @@ module scan_flush_tb;
     .cfg_out_addr  (),
     .cfg_out_data  (),
     .inj_valid     (1'b0),
-    .inj_entry     (34'd0),
+    .inj_entry     (64'd0),
     .inj_ready     (),
     .inj_late      (),
     .scan_en       (1'b1),

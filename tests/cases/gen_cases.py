@@ -115,7 +115,7 @@ def tile_case(mechanisms):
         for index in positions:
             offset = index - base
             entries.append(pm.Entry(amp=random_field(rng), col=offset // pm.ROWS % 16,
-                                    row=offset % pm.ROWS, tag=segment % 4))
+                                    row=offset % pm.ROWS, segment=segment))
         entries.append(pm.end_marker(segment))
         base += size
 
@@ -125,7 +125,8 @@ def tile_case(mechanisms):
 
     write_hex(mechanisms, "tile_in.hex", [word | sof << 128 | pad << 129 for word, sof, pad in cells], 33,
               "bit 129 pad, bit 128 sof, then the cell word")
-    write_hex(mechanisms, "tile_inj.hex", [entry.word() for entry in entries], 9)
+    write_hex(mechanisms, "tile_inj.hex", [entry.entry_word() for entry in entries], 16,
+              "bit 63 end marker, bits 62:31 segment number, then column, row and amplitude")
     write_hex(mechanisms, "tile_qtable.hex", qtable, 8)
     write_hex(mechanisms, "tile_out.hex", [word | sof << 128 | pad << 129 for _, sof, pad, word in outputs], 33,
               "bit 129 pad, bit 128 sof, then the cell word")
@@ -178,7 +179,7 @@ def cluster_case(mechanisms):
                     offset = index - base
                     amp = random_field(rng)
                     inj_words.append(pm.Entry(amp=amp, col=offset // pm.ROWS, row=offset % pm.ROWS,
-                                              tag=number % 4).word())
+                                              segment=number).word())
             inj_words.append(pm.end_marker(number).word())
 
     outputs = cluster.run(words, inj_words)
