@@ -10,7 +10,6 @@ logs=$out/logs
 mkdir -p "$logs"
 passed=()
 failed=()
-open=()
 declare -A started
 
 # Record the outcome of a finished step
@@ -19,10 +18,6 @@ judge() {
   if [ "$status" -eq 0 ]; then
     echo "   $name passed in $seconds s"
     passed+=("$name")
-  elif [ "$status" -eq 3 ]; then
-    grep '^MISS' "$logs/$name.log" | sed 's/^/   /'
-    echo "   $name open in $seconds s, with the misses above"
-    open+=("$name")
   else
     tail -n 30 "$logs/$name.log" | sed 's/^/   | /'
     echo "   $name FAILED (exit $status) in $seconds s, log in $logs/$name.log"
@@ -77,18 +72,23 @@ floorplan_check() {
   echo "checking $scan"
   LEVEL=$level PROP_MECHANISMS=$mechanisms ODB=$scan \
     openroad -threads "$NUM_THREADS" -no_init -no_splash -exit scripts/check_floorplan.tcl
+  status=$?
+  if [ $status -ne 0 ]; then
+    echo "FAIL scan database: the check exited with $status"
+    return 1
+  fi
 }
 
-# Check that an unstitched database leaves the chain item open
+# Check that the floorplan step fails on an unstitched database given as the scan database
 chain_rejects() {
   local unstitched=$build/prop_tile/4_1_global_place.odb
   floorplan_check chain_rejects prop_tile 2 "$unstitched" "$unstitched"
   local status=$?
-  if [ $status -ne 3 ] || ! grep -q '^MISS chains/stitched:' "$logs/chain_rejects.log"; then
-    echo "FAIL: the check exited with $status on $unstitched as the scan database, expected 3 and chains/stitched open"
+  if [ $status -eq 0 ] || ! grep -q '^MISS chains/stitched:' "$logs/chain_rejects.log"; then
+    echo "FAIL: the step ended with $status on $unstitched as the scan database, expected a failure on chains/stitched"
     return 1
   fi
-  echo "PASS: the chain item stayed open on $unstitched"
+  echo "PASS: the step failed on $unstitched as the scan database, with chains/stitched unmet"
 }
 
 # Check the lock, then run both benches while the tile is placed
@@ -119,9 +119,8 @@ step cluster_floorplan make floorplan LEVEL=prop_cluster BUILD_ROOT=$build ABSTR
 # tile's stamps and two at once could leave a torn stamp that rebuilds the tile.
 launch cluster_scan make scan LEVEL=prop_cluster BUILD_ROOT=$build ABSTRACT_SOURCE=4_place
 
-# Hold each level's constraints to its limits
-step tile_early signoff run signoff/prop_tile.toml -j $NUM_THREADS --early $build/prop_tile/4_1_global_place.odb --out $out/tile_early
-step cluster_early signoff run signoff/prop_cluster.toml -j $NUM_THREADS --early $build/prop_cluster/1_synth.v --out $out/cluster_early
+# Hold the tile's constraints and taps to its limits, on its placed and stitched database
+step tile_early signoff run signoff/prop_tile.toml -j $NUM_THREADS --early $build/prop_tile/4_2_scan.odb --out $out/tile_early
 
 # Check the floorplan and scan targets, and that the checks reject bad cases
 step tile_floorplan floorplan_check tile_floorplan prop_tile 2 \
@@ -131,8 +130,11 @@ step floorplan_rejects bash tests/run_checks.sh
 step flat_rejects bash tests/cases/flat_spef_bad/run_case.sh
 step handoff_rejects bash tests/cases/handoff_bad/run_case.sh
 
-# Collect the top, and check it
+# Collect the top, and hold its constraints and taps to its limits on its placed and stitched database
 collect cluster_scan
+launch cluster_early signoff run signoff/prop_cluster.toml -j $NUM_THREADS --early $build/prop_cluster/4_2_scan.odb \
+  --out $out/cluster_early
+launch cluster_early_rejects env TOP_SCAN=$build/prop_cluster/4_2_scan.odb bash tests/cases/early_taps/run_case.sh
 step cluster_floorplan_check floorplan_check cluster_floorplan_check prop_cluster 2 \
   $build/prop_cluster/2_floorplan.odb $build/prop_cluster/4_2_scan.odb
 step target_checks env TILE_PLACED=$build/prop_tile/4_place.odb TILE_FINAL=$build/prop_tile/4_place.odb \
@@ -157,7 +159,9 @@ folder=$build/m3/prop_tile
 export PRODUCT_SETTINGS=flow/settings/prop_tile_m3.tcl
 step tile_floorplan_m3 floorplan_check tile_floorplan_m3 prop_tile 3 $folder/2_floorplan.odb $folder/4_2_scan.odb
 unset PRODUCT_SETTINGS
-step tile_m3_early signoff run signoff/prop_tile_m3.toml -j $NUM_THREADS --early $folder/4_place.odb --out $out/tile_m3_early
+step tile_m3_early signoff run signoff/prop_tile_m3.toml -j $NUM_THREADS --early $folder/4_2_scan.odb --out $out/tile_m3_early
+collect cluster_early
+collect cluster_early_rejects
 collect tile_function
 collect cluster_function
 collect tile_m3_bench
@@ -165,8 +169,6 @@ collect cluster_m3_bench
 
 echo
 echo "passed: ${passed[*]:-none}"
-echo "open: ${open[*]:-none}"
 echo "failed: ${failed[*]:-none}"
-echo "${#open[@]} open, listed above"
 echo "${#passed[@]} passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

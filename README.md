@@ -193,26 +193,29 @@ This is what CI runs (`.ci/run`). It checks the lock, runs both testbenches
 with coverage and mutants through `signoff`, runs the model's own test at two
 and three mechanisms, places the tile and stitches its scan chains,
 synthesizes, places and stitches the top, does the same for the tile at one
-mechanism, and runs `signoff --early` on both levels. For the derivative it
-runs both benches at three mechanisms (`signoff --only lock,design,bench`,
-against its locked limits), places and stitches its tile with its own settings,
-checks that tile's floorplan and runs `signoff --early` on it. Coverage,
-mutants, gate-level runs, routing and every layout check of the derivative run
-only in `make signoff`. It then holds each floorplan to the floorplan
-and scan targets, and each stitched database to the same targets with its real
-chains (`scripts/check_floorplan.tcl`). The target checks of
-`scripts/check_targets.tcl`, `ir_total.py` and `macro_density.tcl` run on good
-inputs and on planted bad ones (`tests/run_target_checks.sh`), and so do
-`scripts/flat_timing.tcl` on a small two-tile case (`tests/cases/flat_spef_bad`,
-with three planted gaps in the parasitics and a skewed tile clock), the B0
-frozen check on a moved macro and a cut strap, the spacing check of the
-non-default rules on a wire laid at the layer's spacing beside a net with a
-double-spacing rule (`tests/cases/ndr_spacing`), and the hand-off check on
-eleven planted faults. It takes about 23 minutes on 15 cores, most of it in
-placing the derivative's tile, and ends with a line such as `29 passed, 0
-failed`, after the number of open steps, which was 0 in the last run (on
-a clean clone of the commit that added the derivative to CI, beside a flow run
-of eight threads).
+mechanism, and runs `signoff --early` on the placed and stitched database of
+both levels, so that the tap rule is judged on the top's narrow rows too. For
+the derivative it runs both benches at three mechanisms (`signoff --only
+lock,design,bench`, against its locked limits), places and stitches its tile
+with its own settings, checks that tile's floorplan and runs `signoff --early`
+on it. Coverage, mutants, gate-level runs, routing and every layout check of
+the derivative run only in `make signoff`. It then holds each floorplan to the
+floorplan and scan targets, and each stitched database to the same targets with
+its real chains (`scripts/check_floorplan.tcl`). Only the floorplan database
+may leave the chain item unmet, and any miss on a stitched database fails the
+step, which CI shows on an unstitched tile given as the stitched one. A top
+placed without its tap cells shows that the top's early run fails
+(`tests/cases/early_taps`). The target checks of `scripts/check_targets.tcl`,
+`ir_total.py` and `macro_density.tcl` run on good inputs and on planted bad
+ones (`tests/run_target_checks.sh`), and so do `scripts/flat_timing.tcl` on a
+small two-tile case (`tests/cases/flat_spef_bad`, with three planted gaps in
+the parasitics and a skewed tile clock), the B0 frozen check on a moved macro
+and a cut strap, the spacing check of the non-default rules on a wire laid at
+the layer's spacing beside a net with a double-spacing rule
+(`tests/cases/ndr_spacing`), and the hand-off check on eleven planted faults.
+It takes about 23 minutes on 15 cores, most of it in placing the derivative's
+tile, and ends with a line such as `29 passed, 0 failed`. Every step that does
+not end with status 0 fails CI.
 
 ## Build
 
