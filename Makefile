@@ -151,8 +151,8 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(call stage,6_gds,sh flow/gds.sh)
 
 # Abstract of the tile, one session for each corner
-# It comes from the routed tile. CI takes it from the placed tile (ABSTRACT_SOURCE=4_place), which
-# serves the top's floorplan but not its timing.
+# It comes from the routed tile. CI takes it from the placed and stitched tile
+# (ABSTRACT_SOURCE=4_2_scan), which serves the top's floorplan and early run but not its timing.
 ABSTRACT_SOURCE ?= 6_final
 export ABSTRACT_SOURCE
 ABSTRACT_INPUTS := $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(BUILD_DIR)/6_final.spef)
@@ -199,21 +199,24 @@ readme-image: $(BUILD_DIR)/reports/6_final.png
 	mkdir -p doc/images
 	convert $< -resize 480x -colors 64 doc/images/readme_$(IMAGE_NAME).png
 
-# CI: the tile through scan stitching, with its abstract from the placed tile for the top
+# CI: the tile through scan stitching, with its abstract from the stitched tile for the top
+# The placed tile's scan outputs are still tied, so that the top's scan inputs behind them would
+# be unconstrained in its early run.
 ci-place:
-	@$(MAKE) --no-print-directory -j2 LEVEL=prop_tile ABSTRACT_SOURCE=4_place scan abstract
+	@$(MAKE) --no-print-directory LEVEL=prop_tile ABSTRACT_SOURCE=4_2_scan scan abstract
 
-# The tile floorplan at every number of relaxation mechanisms
+# The tile floorplan at every number of relaxation mechanisms, each derived from its synthesis
+DERIVED_SETTINGS := flow/settings/prop_tile_derived.tcl
 floorplan-mechanisms:
 	@for mechanisms in 1 2 3; do \
-	  $(MAKE) --no-print-directory LEVEL=prop_tile PROP_MECHANISMS=$$mechanisms \
+	  $(MAKE) --no-print-directory LEVEL=prop_tile PROP_MECHANISMS=$$mechanisms PRODUCT_SETTINGS=$(DERIVED_SETTINGS) \
 	    BUILD_ROOT=$(BUILD_ROOT)/prop_tile/mechanisms_$$mechanisms floorplan || exit 1; \
 	done
 
 # CI: the tile through scan stitching at PROP_MECHANISMS, in the folder of floorplan-mechanisms
 .PHONY: ci-mechanisms
 ci-mechanisms:
-	@$(MAKE) --no-print-directory LEVEL=prop_tile \
+	@$(MAKE) --no-print-directory LEVEL=prop_tile PRODUCT_SETTINGS=$(DERIVED_SETTINGS) \
 	  BUILD_ROOT=$(BUILD_ROOT)/prop_tile/mechanisms_$(PROP_MECHANISMS) scan
 
 # Both levels to GDS, the sign-off command and the project's own checks (hours)

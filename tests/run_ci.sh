@@ -112,12 +112,12 @@ launch cluster_m3_bench signoff run signoff/prop_cluster_m3.toml -j $NUM_THREADS
 # Place and stitch the tile and write its abstract, then floorplan the top
 step tile_place make ci-place BUILD_ROOT=$build
 collect cluster_synth
-step cluster_floorplan make floorplan LEVEL=prop_cluster BUILD_ROOT=$build ABSTRACT_SOURCE=4_place
+step cluster_floorplan make floorplan LEVEL=prop_cluster BUILD_ROOT=$build ABSTRACT_SOURCE=4_2_scan
 
 # Place and stitch the top while the tile is checked
 # Nothing else may run make on the tile until this ends, because each make of the top rewrites the
 # tile's stamps and two at once could leave a torn stamp that rebuilds the tile.
-launch cluster_scan make scan LEVEL=prop_cluster BUILD_ROOT=$build ABSTRACT_SOURCE=4_place
+launch cluster_scan make scan LEVEL=prop_cluster BUILD_ROOT=$build ABSTRACT_SOURCE=4_2_scan
 
 # Hold the tile's constraints and taps to its limits, on its placed and stitched database
 step tile_early signoff run signoff/prop_tile.toml -j $NUM_THREADS --early $build/prop_tile/4_2_scan.odb --out $out/tile_early
@@ -151,7 +151,9 @@ step ndr_spacing_rejects env TILE_FINAL=$build/prop_tile/4_place.odb bash tests/
 # Collect the tile at 1 mechanism
 collect tile_mechanisms_1
 folder=$build/prop_tile/mechanisms_1/prop_tile
+export PRODUCT_SETTINGS=flow/settings/prop_tile_derived.tcl
 step tile_floorplan_m1 floorplan_check tile_floorplan_m1 prop_tile 1 $folder/2_floorplan.odb $folder/4_2_scan.odb
+unset PRODUCT_SETTINGS
 
 # Collect the derivative's tile, check its floorplan, and hold its constraints and taps to its limits
 collect tile_m3

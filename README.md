@@ -224,14 +224,14 @@ not end with status 0 fails CI.
 | `make synth LEVEL=prop_tile` | `build/prop_tile/1_synth.v` |
 | `make place LEVEL=prop_tile` | floorplan, power grid, placement, `build/prop_tile/4_place.odb` |
 | `make finish LEVEL=prop_tile` | scan, clock tree, routing, hold ECO, `6_final.odb` and `6_final.gds` (the top also takes its threshold swaps after the ECO) |
-| `make abstract` | the tile's LEF and one Liberty view per corner, each written in a session of its own from the routed tile and its parasitics (`ABSTRACT_SOURCE=4_place` takes the placed tile, as CI does) |
+| `make abstract` | the tile's LEF and one Liberty view per corner, each written in a session of its own from the routed tile and its parasitics (`ABSTRACT_SOURCE=4_2_scan` takes the placed and stitched tile, as CI does) |
 | `make finish LEVEL=prop_cluster` | the top to GDS, with the four tiles as macros |
 | `make b0 LEVEL=...` | the B0 ECO on the level's routed A0 database, into `build/LEVEL_b0/` (the top takes the B0 tile's views) |
 | `make handoff` | the hand-off views of A0 and B0 in `build/handoff/A0` and `build/handoff/B0`, with their self-check (`doc/integration.rst`) |
 | `make signoff` | A0, B0 and the derivative of both levels from a clean checkout to GDS, `signoff run` on all six configurations, the project's own checks and the hand-off views (hours) |
 | `make ... PRODUCT=m3` | any target above for the derivative at three mechanisms, in `build/m3/` (`flow/settings/LEVEL_m3.tcl` adds to the level's settings, and the flow reads B0's constraints) |
 | `make handoff-m3` | the derivative's hand-off views in `build/handoff/M3` |
-| `make floorplan-mechanisms` | the tile floorplan at `PROP_MECHANISMS` 1, 2 and 3 |
+| `make floorplan-mechanisms` | the tile floorplan at `PROP_MECHANISMS` 1, 2 and 3, each with its core derived from its own synthesis at 54% |
 | `make image LEVEL=...`, `make image-routed LEVEL=...` | a picture of the placed or the routed level |
 | `make pictures LEVEL=...` | both pictures of the level, resized into `doc/images/` |
 
