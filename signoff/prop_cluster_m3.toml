@@ -98,11 +98,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis, and the chains now feed the tiles' scan_in pins, which the tiles ignore with scan_en at 0"
 
-# Unused bits of the injection port
+# Unread bits of the injection port
 [[allow]]
 what = "unread_input"
-names = ["inj_data[34]", "inj_data[35]", "inj_data[36]", "inj_data[37]", "inj_data[38]", "inj_data[39]", "inj_data[40]", "inj_data[41]", "inj_data[42]", "inj_data[43]", "inj_data[44]", "inj_data[45]", "inj_data[46]", "inj_data[47]", "inj_data[48]", "inj_data[49]", "inj_data[50]", "inj_data[51]", "inj_data[52]", "inj_data[53]", "inj_data[54]", "inj_data[55]", "inj_data[56]", "inj_data[57]", "inj_data[58]", "inj_data[59]", "inj_data[60]", "inj_data[61]", "inj_data[62]", "inj_data[63]"]
-reason = "an injection word has 34 bits, and bits 63 to 34 of the port are reserved and ignored"
+names = ["inj_data[31]", "inj_data[32]", "inj_data[34]", "inj_data[35]", "inj_data[36]", "inj_data[37]", "inj_data[38]", "inj_data[39]", "inj_data[40]", "inj_data[41]", "inj_data[42]", "inj_data[43]", "inj_data[44]", "inj_data[45]", "inj_data[46]", "inj_data[47]", "inj_data[48]", "inj_data[49]", "inj_data[50]", "inj_data[51]", "inj_data[52]", "inj_data[53]", "inj_data[54]", "inj_data[55]", "inj_data[56]", "inj_data[57]", "inj_data[58]", "inj_data[59]", "inj_data[60]", "inj_data[61]", "inj_data[62]", "inj_data[63]"]
+reason = "bits 63 to 34 of the port are reserved and ignored, and the tag in bits 32 and 31 is not read, because the injection unit numbers each list itself"
 
 [[crossing]]
 scheme = "reset"
