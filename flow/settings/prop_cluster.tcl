@@ -62,14 +62,17 @@ set scan_column_um 4.32
 # Clock tree
 # A trunk of the flow's own feeds the tiles and each group of the top's registers, with the number
 # of buffers in each chain set to clock the top's registers with the tiles' (flow/cts_prop_cluster.tcl).
-# The SRAMs of the injection unit get buffers of their own after the tree.
+# The SRAMs of the injection unit get buffers of their own after the tree. Tree buffers whose nets
+# come near the slew limit are sized up to BUFx24: the channel trunk's root drove 16 leaf buffers
+# over 25 fF, and after extraction its far loads read 60.2 ps at SS with a BUFx16f and 57.7 ps with
+# a BUFx24 on the same wires (R43).
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_cluster_size 10
 set clock_cluster_diameter 12
 set clock_buffer_distance 20
-set clock_strong_buffer BUFx16f_ASAP7_75t_R
+set clock_strong_buffer BUFx24_ASAP7_75t_R
 set clock_slew_target_ps 50
 set max_clock_slew_ps 60
 set clock_trunk_buffer BUFx16f_ASAP7_75t_R
