@@ -210,7 +210,7 @@ middle of the south edge. Every copy has the same pins in the same places.
 .. figure:: images/prop_tile_routed.png
    :width: 60%
 
-   The routed tile of run R23, with the supply straps hidden: the window macros
+   The routed tile of run R43, with the supply straps hidden: the window macros
    on the west edge, the three center-delay macros on the east edge, and the
    injection, clock and test pins on the south edge. ``make pictures
    LEVEL=prop_tile`` writes it and its placed twin, ``prop_tile_placed.png``.

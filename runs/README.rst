@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow or of ``signoff``, with the commit it ran on.
-The RTL is frozen as of commit a28bb1b, the last change to ``rtl/`` and
-``models/``, and every run from R9 on used it unchanged. At that RTL the tile's
-die is 77.004 x 116.370 um (8,960.96 um²) and the block's 425.952 x 132.840 um
-(56,583.5 um²).
+Runs R9 to R39 used the RTL of commit a28bb1b unchanged. Runs from R40 on use
+the RTL of commit dc785f9, which mends two defects at the ports. Both keep the
+tile's die of 77.004 x 116.370 um (8,960.96 um²) and the block's of 425.952 x
+132.840 um (56,583.5 um²).
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup
 uncertainty and 5% derates. Clocks are ideal until the clock tree is built, so
 hold is not reported before it. A record of each run that decided something
@@ -421,3 +421,47 @@ follows the table.
      - 0
      - 3,623.1 (``scripts/check_targets.tcl``)
      - `R39 <r31_derivative.rst>`_
+   * - R40
+     - dc785f9
+     - both levels and B0 tile, mended RTL, clean clone
+     - routed; tile ``signoff`` failed only ``record``; the tile's B0 left one fault with a held net after three rounds, and a fourth round (d45603e) cleared it
+     - tile +8.5 (flow)
+     - 0
+     - tile +2.5 (flow)
+     - 0
+     - 0
+     - tile 3,749.6
+     - `R40 <r40_port_mends.rst>`_
+   * - R41
+     - e9f3c61, edb2e19
+     - CI
+     - ``28 passed, 2 failed`` (the top's early run on a placed tile's abstract, the tile at one mechanism in the product's core), then ``30 passed, 0 failed``
+     -
+     -
+     -
+     -
+     -
+     -
+     - `R41 <r40_port_mends.rst>`_
+   * - R42
+     - edb2e19, 7c56d24
+     - all six configurations, from a clean checkout
+     - ``RECORD=1 make signoff``: tile and B0 tile ``SIGNOFF PASS``; top failed ``structure`` on the unread tag bits and the own clock slew (60.2 ps); stopped
+     - tile +13.1, top +28.9
+     - 0
+     - tile +2.5, top +12.5
+     - 0
+     - 0
+     - tile 3,749.6, top 3,515.4
+     - `R42 <r40_port_mends.rst>`_
+   * - R43
+     - a487654
+     - all six configurations, from a clean checkout
+     - ``RECORD=1 make signoff``: A0 tile and top and B0 tile ``SIGNOFF PASS``; B0 top ``SIGNOFF FAIL`` (5 routing faults, 3 pins at 75.2 ps); derivative ``SIGNOFF OPEN`` on both levels; every own check on A0 and B0 passed
+     - A0 tile +13.1, top +28.9; B0 tile +13.7, top +9.3; derivative tile -2.2, top -74.3
+     - 0 on A0 and B0
+     - A0 tile +2.5, top +12.5; B0 tile +3.0, top +6.2; derivative tile -2.5, top -0.8
+     - 0
+     - B0 top 5
+     - A0 tile 3,749.6, top 3,515.5; B0 tile 3,801.1, top 3,587.4
+     - `R43 <r40_port_mends.rst>`_

@@ -6,12 +6,12 @@ one cell per cycle, pass through four copies of the hardened partition
 `prop_tile`, each advancing the field by one time step with generalized
 standard linear solid attenuation, and leave from the east. The block is built
 in ASAP7 at 943 ps (1.06 GHz) with two relaxation mechanisms, 22 SRAM macros
-and about 124,900 placed cells in A0 (4 x 25,492 in the tiles and 22,902 in
+and about 133,900 placed cells in A0 (4 x 26,793 in the tiles and 26,724 in
 the top, counted without fill or taps).
 
-![The routed top of run R23](doc/images/readme_prop_cluster.png)
+![The routed top of run R43](doc/images/readme_prop_cluster.png)
 
-The picture shows the routed top of run R23: the injection buffers and the
+The picture shows the routed top of run R43: the injection buffers and the
 top's own logic in the west region, the four tiles in a row, the output stage in
 the east strip, and the injection and reset pipelines and the clock trunk in the
 south channel. `make readme-image LEVEL=prop_cluster` makes it, and `make
@@ -19,85 +19,87 @@ pictures` the placed and routed pictures of each level in `doc/images/`.
 
 ## Status
 
-Release 1.1 is commit 156ba74, the current release. `RELEASE=1 make signoff`
-in a fresh clone of it, with an empty build folder and an empty HOME (run R30,
-`runs/r29_ndr_spacing.rst`), ended with `SIGNOFF PASS` on all four
-configurations (`prop_tile: 29`, `prop_cluster: 30`, `prop_tile_b0: 30` and
-`prop_cluster_b0: 31` passed), and every check of the project's own passed on
-both revisions: `45 passed, 0 failed` after 161 minutes. The table below gives
-its figures. Release 1.0 (3f007cc, run R26) is superseded.
+The RTL was mended after release 1.1 for two defects that tests at the ports
+found (rows V-2 and V-3 of `doc/design_review.rst`), and every configuration
+was laid out again from it. `RECORD=1 make signoff` in a clean clone of commit
+a487654, with an empty HOME (run R43, `runs/r40_port_mends.rst`), signed off
+three of the four released configurations: `SIGNOFF PASS prop_tile: 28
+passed`, `SIGNOFF PASS prop_cluster: 29 passed` and `SIGNOFF PASS prop_tile_b0:
+29 passed`. The B0 top did not pass: `SIGNOFF FAIL prop_cluster_b0: 28 passed;
+failed: routing, electrical`, with five spacing faults between two nets that
+its ECO routed again and three pins at 75.2 ps of transition against 75 ps.
+Every check of the project's own passed on A0 and B0. The run reused the
+layouts that earlier runs in the same clone had built, where make's stamps
+found the content of their inputs unchanged, so it is not a release run with
+an empty build folder.
 
-A0 is the base stepping, and R30 repeated R26's A0 to the last digit. B0 is the
-hold and transition ECO of A0 (10 ps of hold uncertainty, 75 ps of data
-transition), made by `make b0` on A0's routed databases. Since release 1.1 it
-keeps every wire and via of A0's clock nets (`scripts/check_frozen.tcl`: 27,805
-shapes on the tile's 473 clock nets, 24,467 on the top's 519) and routes again
-only the nets that it changed and the untouched nets that it names in the build
-reports: 2,315 + 26 of the tile's 26,526 nets and 3,841 + 24 of the top's
-24,505 (`signoff`'s `nets_rerouted`: 2,297 and 3,839). The router applies no
+Release 1.1 (156ba74, run R30) is superseded for A0, because its RTL has the
+two defects. No release has been made on the mended RTL yet: B0's top is open,
+and so is the derivative (below).
+
+A0 is the base stepping. B0 is the hold and transition ECO of A0 (10 ps of hold
+uncertainty, 75 ps of data transition), made by `make b0` on A0's routed
+databases. It keeps every wire and via of A0's clock nets
+(`scripts/check_frozen.tcl`: 29,096 shapes on the tile's 498 clock nets, 28,410
+on the top's 561) and routes again only the nets that it changed and the
+untouched nets that it names in the build reports (`signoff`'s
+`nets_rerouted`: 1,906 in the tile and 3,920 in the top). The router applies no
 non-default rule to the clock wires that the ECO holds, so the ECO keeps their
-double spacing with obstructions along them, and `scripts/check_ndr_spacing.tcl`
-checks it on every level. Release 1.1's first release run, R28
-(`runs/r27_b0_wires.rst`), lacked that: the ECO's wires ran beside the top's
-trunks at the default spacing, and the tile clock pins arrived 14.5 ps apart
-in B0. In R30 they arrive 3.5 ps apart at SS and 4.6 ps at FF.
+double spacing with obstructions along them, and
+`scripts/check_ndr_spacing.tcl` checks it on every level.
 
-B0 touched 3.02% of the tile's instances and 5.43% of the top's, within 8%:
-slew repair upsizes drivers first and then buffers (tile 70 upsized and 472
-buffers, top 426 and 736), to targets of 68 ps and 60 ps that come from the
-measured spread between placement estimate and extraction. The tables of
-touched instances, with each one's hold slack and transition before and after,
-are `runs/prop_tile_b0_touched.csv` and `runs/prop_cluster_b0_touched.csv`
-(R30). The B0 tile's LEF and pin order are the same bytes as A0's.
+B0 touched 2.39% of the tile's instances and 4.99% of the top's, within 8%:
+slew repair upsizes drivers first and then buffers, to targets of 68 ps and 60
+ps that come from the measured spread between placement estimate and
+extraction. The tables of touched instances, with each one's hold slack and
+transition before and after, are `runs/prop_tile_b0_touched.csv` and
+`runs/prop_cluster_b0_touched.csv` (R43). The B0 tile's LEF and pin order are
+the same bytes as A0's.
 
-The release runs compare their figures with `runs/signoff.csv`, whose B0 rows
-were renewed from R30's B0 databases by two runs with `--record` (`SIGNOFF PASS
-prop_tile_b0: 29 passed` and `SIGNOFF PASS prop_cluster_b0: 30 passed`). The A0
-rows are R23's, equal to R26's and R30's.
+`runs/signoff.csv` holds the figures of R43 for every configuration, written
+by its runs with `--record`, which later runs compare with.
 
-Closed in release 1.1: rows B0-1 to B0-7 of `doc/design_review.rst` (B0 keeps
-A0's clock wires and their spacing, the touched tables are committed, scan
-flush, four-state, clock slew and IR total run on B0, the reference-register
-difference is explained in `doc/integration.rst`, slew repair upsizes first,
-and the routed utilization is reported).
-
-Open items: the top's B0 slew target of 60 ps touches about three times the
-instances of 65 ps, and a repair round after routing that would allow 65 ps was
-not built. The ECO's spacing obstructions and `check_ndr_spacing.tcl` cover M3
-and above, not M1 and M2. The B0 limits files restate the locked A0 limits
-with the two B0 figures changed and are not themselves locked. The SRAM macros
-have only a typical view, so their timing carries a 10% derate and every figure
-that depends on them is an estimate. The
-top's DRC deck is run by `signoff` on a sample of its windows. The tile's setup
-margin in A0 is +1.8 ps, on a `scan_in` to SI path. `signoff/pending` is empty.
+Open items: B0's top, as above. Its ECO's check takes only faults between a
+routed and a held net, and no round routes both nets of a fault again, and its
+swap stage leaves registers as they are, so the one register that drives the
+slow net (`u_output_stage.stage2_data[17]_reg`) kept its transition.
+`signoff/pending` lists both items. The top's B0 slew target of 60 ps touches
+about three times the instances of 65 ps, and a repair round after routing
+that would allow 65 ps was not built. The ECO's spacing obstructions and
+`check_ndr_spacing.tcl` cover M3 and above, not M1 and M2. The B0 limits files
+restate the locked A0 limits with the two B0 figures changed and are not
+themselves locked. The SRAM macros have only a typical view, so their timing
+carries a 10% derate and every figure that depends on them is an estimate. The
+top's DRC deck is run by `signoff` on a sample of its windows.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Tile latency, gap-free | at most 275 cycles | 272 | 272 | R30 |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 | R30 |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels | R30 |
-| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R30, and CI |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | 93% and 100% on both levels | R30, and CI |
-| Tile setup at SS | WNS 0 | +1.8 ps | +13.8 ps | R30 |
-| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.8 ps | +4.5 ps | R30 |
-| Top setup and hold | 0 ps | +26.5 ps and +13.0 ps | +11.5 ps and +7.4 ps | R30 |
-| Maximum data transition | 100 ps (A0), 75 ps (B0) | tile 92.0 ps, top 92.0 ps at SS | tile 71.2 ps, top 73.2 ps at SS | R30 |
-| Clock-net slew, every clock pin | 60 ps | tile 47.2 ps, top 46.7 ps, at SS | tile 47.2 ps, top 46.8 ps, at SS | R30 (`scripts/clock_slew.tcl`, every corner and mode) |
-| Tile clock pins apart | 10 ps at every corner | 1.1 ps at SS, 2.9 ps at FF | 3.5 ps at SS, 4.6 ps at FF | R30 (`scripts/flat_timing.tcl`) |
-| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.8 ps, top 25.7 ps | tile 12.7 ps, top 24.6 ps | R30 |
-| Tile register skew at SS | none set | 27.8 ps (55.1 ps in R21) | 27.7 ps | R30 |
-| SLVT share | at most 35% | tile 0.3%, top 1.2% | tile 0.3%, top 1.3% | R30 (`scripts/check_targets.tcl`) |
-| B0 instances touched | at most 8% of A0's | | tile 3.02%, top 5.43% | R30 |
-| B0 hold cells | under 10% of cell area | | tile 3.90%, top 2.30% | R30 |
-| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile | 54% as synthesized (R14); routed tile 58.0%, top 23.6% | routed tile 58.7%, top 24.0% | R30 (`scripts/check_targets.tcl`) |
-| Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | frozen | R15, R23 |
-| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R30 |
-| Top channels | at most 12 um | 10.26 um | frozen | R15 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.42%, top 1.89%, together 2.22% (VDD) and 2.25% (VSS) | tile 0.42%, top 1.89%, together 2.23% (VDD) and 2.29% (VSS) | R30 (`signoff`, and `scripts/ir_total.py` for the sums) |
-| Power at the workload | | tile 60.8 mW, block 266.4 mW | tile 60.9 mW, block 267.2 mW | R30 |
+| Tile latency, gap-free | at most 275 cycles | 272 | 272 | R43 |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 | R43 |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels | R43 |
+| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R43, and CI |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | 93% and 100% on both levels | R43, and CI |
+| Tile setup at SS | WNS 0 | +13.1 ps | +13.7 ps | R43 |
+| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.5 ps | +3.0 ps | R43 |
+| Top setup and hold | 0 ps | +28.9 ps and +12.5 ps | +9.3 ps and +6.2 ps | R43 |
+| Flat setup and hold, both levels | 0 ps | +13.1 ps and +2.5 ps | +9.3 ps and +3.0 ps | R43 (`scripts/flat_timing.tcl`) |
+| Maximum data transition | 100 ps (A0), 75 ps (B0) | tile 84.8 ps, top 93.0 ps at SS | tile 72.5 ps; top 75.2 ps at SS, open | R43 |
+| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps, top 55.6 ps, at SS | tile 44.6 ps, top 54.9 ps, at SS | R43 (`scripts/clock_slew.tcl`, every corner and mode) |
+| Tile clock pins apart | 10 ps at every corner | 4.8 ps at SS, 3.0 ps at FF | 6.0 ps at SS, 4.1 ps at FF | R43 (`scripts/flat_timing.tcl`) |
+| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.2 ps, top 24.6 ps | tile 12.3 ps, top 25.7 ps | R43 |
+| Tile register skew at SS | none set | 32.5 ps | 32.5 ps | R43 |
+| SLVT share | at most 35% | tile 3.4%, top 2.2% | tile 3.3%, top 2.3% | R43 (`scripts/check_targets.tcl`) |
+| B0 instances touched | at most 8% of A0's | | tile 2.39%, top 4.99% | R43 |
+| B0 hold cells | under 10% of cell area | | tile 4.17%, top 2.78% | R43 |
+| Routing | no fault | clean on both levels | tile clean; top 5 spacing faults, open | R43 |
+| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile | 54.7% as synthesized; routed tile 59.7%, top 26.0% | routed tile 60.3%, top 26.4% | R43 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
+| Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | frozen | R15, R43 |
+| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R43 |
+| Top channels | at most 12 um | 10.26 um | frozen | R15, R43 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.35%, top 1.93%, together 2.17% (VDD) and 2.23% (VSS) | tile 0.36%, top 1.93%, together 2.18% (VDD) and 2.24% (VSS) | R43 (`signoff`, and `scripts/ir_total.py` for the sums) |
+| Power at the workload | | tile 61.6 mW, block 270.7 mW | tile 61.7 mW, block 271.2 mW | R43 |
 
-The figures of the rows marked R30 are from the release run R30, whose A0
-repeated R26 and R23 to the last digit.
+The figures of the rows marked R43 are from run R43 on the mended RTL.
 
 ### The derivative at three mechanisms
 
@@ -109,45 +111,45 @@ ps of hold uncertainty, 75 ps of data transition) and to its own locked limits
 (`signoff/prop_tile_m3.limits.toml`, `signoff/prop_cluster_m3.limits.toml`). Its
 plan is the section *Derivative at three mechanisms* of `doc/plan.rst`, its
 review rows M3-1 to M3-8 of `doc/design_review.rst`, and its runs R31 to R39
-(`runs/r31_derivative.rst`).
+(`runs/r31_derivative.rst`) and R43 (`runs/r40_port_mends.rst`).
 
-Release 1.2 is not made yet. The derivative's tile signed off in a run of its
-own (R38, `SIGNOFF PASS prop_tile_m3: 28 passed`, recorded in
-`runs/signoff.csv`). Its top (R39) has been judged by `signoff` on timing,
-clocks, transition and IR only: slack and clocks pass, IR passes with bump pads
-every 36 um (the derivative's tiles draw 26% more, and 40 um gave 2.64% on
-VSS), and one port, `inj_ready`, reads 78.8 ps of transition against 75 ps,
-which needs a new top. Its full `signoff` run and its record have not been
-made. No release run with all six
-configurations has been made, so A0 and B0 have not yet been shown to repeat
-R30 with the derivative's changes to the shared scripts, which are made to
-leave A0's path unchanged (a setting absent in A0 keeps the old behaviour, and
-A0's ECO had no targets in R30).
+Release 1.2 is not made yet. The derivative was laid out again on the mended
+RTL in R43, in the outlines of R38 (its tile core is kept, at 54.8% as
+synthesized). Neither level is signed off: `signoff` ends with `SIGNOFF OPEN
+prop_tile_m3: 26 passed; open: slack, electrical` and `SIGNOFF OPEN
+prop_cluster_m3: 26 passed; open: slack, electrical, levels`, whose items
+`signoff/pending` lists. The project's own checks fail on the tile's clock
+slew (60.2 ps at SS on two pins of one net) and on flat timing at both levels,
+and pass on the rest. The tile misses setup by 2.2 ps on a path of the
+injection queue, which the whole-number compare lengthened, and hold by 2.5 ps
+at a chain head. The top misses setup by 74.3 ps between the input stage's row
+and column counters, whose cells the placer spread along long wires, and nine
+pins read up to 120.3 ps of transition. The released top meets the same logic
+with room. These are the derivative's open items, and none was mended here.
 
 | Target | Specification | Derivative | Run |
 |---|---|---|---|
-| Cells | tile at most 70,000, top's own at most 30,000 | tile 30,036 synthesized and 37,220 routed; top 27,484 routed | R31, R38, R39 |
+| Cells | tile at most 70,000, top's own at most 30,000 | tile 30,594 synthesized and 37,828 routed; top 22,968 synthesized and 31,446 routed | R43 |
 | SRAM macros | 4 x 6 + 2 = 26 | 26 | R31 |
-| Tile outline | 54% of the synthesized area with macros | core 87.264 x 125.010 um, die 87.264 x 129.330 um (11,285.9 um²) | R31, R38 |
-| Block outline | about 3.2:1, channels at most 12 um | 467.748 x 145.800 um (68,197.7 um²), 3.21:1, channels 10.368 um | R31 |
-| Tile latency, gap-free | at most 275 cycles | 272 | R38 (`signoff` bench) |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | bench at three mechanisms (`signoff --only design,bench`) |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R38, and CI |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | tile 100% and 100%, top 100% and 99.6%; 28 of 30 and 20 of 20 on both levels | `signoff --only design,bench,coverage,mutants` at three mechanisms, and R38 |
-| Tile setup and hold | 0 ps, 10 ps hold uncertainty | +5.7 ps and +2.3 ps | R38 (`signoff`) |
-| Top setup and hold | 0 ps | +20.1 ps and +11.5 ps | R39 (`signoff --only`) |
-| Flat setup and hold, both levels | 0 ps | +5.7 ps and +2.3 ps, inside the tiles | R39 (`scripts/flat_timing.tcl`) |
-| Maximum data transition | 75 ps | tile 72.0 ps; top 78.8 ps at `inj_ready`, open | R38, R39 |
-| Clock-net slew, every clock pin | 60 ps | tile 57.7 ps, top 55.7 ps, at SS | R38, R39 (`scripts/clock_slew.tcl`) |
-| Tile clock pins apart | 10 ps at every corner | 2.8 ps at SS, 3.5 ps at FF | R39 (`scripts/flat_timing.tcl`) |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.416% (VDD) and 0.419% (VSS); top 1.99% and 2.32% with pads every 36 um; together 2.41% and 2.74% | R38, R39 (`signoff`, `scripts/ir_total.py`) |
-| SLVT share | at most 35% | tile 0.8% (315 of 37,220 cells), top 3.0% (822 of 27,484) | R38, R39 (`scripts/check_targets.tcl`) |
-| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile as synthesized | routed tile 61.7%, top 23.9% | R38, R39 (`scripts/check_targets.tcl`) |
-| Power at the workload | | tile 76.6 mW | R38 |
+| Tile outline | 54% of the synthesized area with macros | core 87.264 x 125.010 um, die 87.264 x 129.330 um (11,285.9 um²), kept from R38 | R31, R43 |
+| Block outline | about 3.2:1, channels at most 12 um | 467.748 x 145.800 um (68,197.7 um²), 3.21:1, channels 10.368 um | R31, R43 |
+| Tile latency, gap-free | at most 275 cycles | 272 | R43 (`signoff` bench) |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R43 (`signoff` bench) |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R43, and CI |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | tile 100% and 100%, top 100% and 99.6%; 28 of 30 and 20 of 20 on both levels | R43 |
+| Tile setup and hold | 0 ps, 10 ps hold uncertainty | -2.2 ps and -2.5 ps, open | R43 (`signoff`) |
+| Top setup and hold | 0 ps | -74.3 ps and -0.8 ps, open | R43 (`signoff`) |
+| Maximum data transition | 75 ps | tile 75.8 ps, top 120.3 ps at SS, open | R43 |
+| Clock-net slew, every clock pin | 60 ps | tile 60.2 ps, open; top 44.5 ps; at SS | R43 (`scripts/clock_slew.tcl`) |
+| Tile clock pins apart | 10 ps at every corner | 3.1 ps at SS, 5.0 ps at FF | R43 (`scripts/flat_timing.tcl`) |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.385% (VDD) and 0.364% (VSS); top 2.00% and 2.33% with pads every 36 um; together 2.39% and 2.69% | R43 (`signoff`, `scripts/ir_total.py`) |
+| SLVT share | at most 35% | tile 1.6%, top 3.7% | R43 (`scripts/check_targets.tcl`) |
+| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile as synthesized | 54.8% as synthesized; routed tile 62.6%, top 26.2% | R43 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
+| Power at the workload | | tile 76.8 mW, block 332.7 mW | R43 |
 
-![The derivative's routed top of run R39](doc/images/readme_prop_cluster_m3.png)
+![The derivative's routed top of run R43](doc/images/readme_prop_cluster_m3.png)
 
-The derivative's routed top of run R39: the same regions as the released top,
+The derivative's routed top of run R43: the same regions as the released top,
 with four taller tiles at a pitch of 97.632 um (`make readme-image
 LEVEL=prop_cluster PRODUCT=m3`).
 
@@ -156,14 +158,20 @@ OCV derates, from `signoff`'s own extraction.
 
 ## RTL freeze
 
-The RTL is frozen as of commit a28bb1b, the last change to `rtl/` and
-`models/`. Synthesis then sizes the tile's core at 54% utilization with its
-macros counted, which gives a tile die of 77.004 x 116.370 um (8,960.96 um²)
-around a core of 77.004 x 112.050 um, and a block die of 425.952 x 132.840 um
-(56,583.5 um²), 3.21:1, around four tiles at a pitch of 87.264 um. These die
-areas are the outlines to hold as the goal on `die_area_um2` of each level.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL is frozen as of commit dc785f9, the last change to `rtl/` and
+`models/`. It mends two defects that tests at the ports found in the RTL of
+the first freeze (a28bb1b, runs R9 to R39): lists that reached their tile four
+segments late were applied to the wrong cells, and a drain armed at a strip
+boundary let the next cell start a strip (rows V-2 and V-3 of
+`doc/design_review.rst`). At the first freeze, synthesis sized the tile's core
+at 54% utilization with its macros counted, which gives a tile die of 77.004 x
+116.370 um (8,960.96 um²) around a core of 77.004 x 112.050 um, and a block die
+of 425.952 x 132.840 um (56,583.5 um²), 3.21:1, around four tiles at a pitch of
+87.264 um. These die areas are the goals on `die_area_um2` of each level, so
+the mended RTL is placed into the same outlines
+(`outline_core_area_um2` in `flow/settings/prop_tile.tcl`), at 54.7% as
+synthesized. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Documents
 
