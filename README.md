@@ -33,9 +33,9 @@ layouts that earlier runs in the same clone had built, where make's stamps
 found the content of their inputs unchanged, so it is not a release run with
 an empty build folder.
 
-Release 1.1 (156ba74, run R30) is superseded for A0, because its RTL has the
-two defects. No release has been made on the mended RTL yet: B0's top is open,
-and so is the derivative (below).
+Release 1.1 (156ba74, run R30) is superseded, because its RTL has the two
+defects. No release has been made on the mended RTL yet: B0's top is open, and
+so is the derivative (below).
 
 A0 is the base stepping. B0 is the hold and transition ECO of A0 (10 ps of hold
 uncertainty, 75 ps of data transition), made by `make b0` on A0's routed
@@ -124,8 +124,8 @@ and pass on the rest. The tile misses setup by 2.2 ps on a path of the
 injection queue, which the whole-number compare lengthened, and hold by 2.5 ps
 at a chain head. The top misses setup by 74.3 ps between the input stage's row
 and column counters, whose cells the placer spread along long wires, and nine
-pins read up to 120.3 ps of transition. The released top meets the same logic
-with room. These are the derivative's open items, and none was mended here.
+pins read up to 120.3 ps of transition. The A0 top meets the same logic with
+room. These are the derivative's open items, and none was mended here.
 
 | Target | Specification | Derivative | Run |
 |---|---|---|---|
