@@ -123,10 +123,17 @@ checks::
     fail rules/Lef58SpacingEndOfLine/M3: 1 in .../violations.txt: net10514 and net11767 at 49.869 31.709 um
     fail slew/func/SS: 3 pins over; worst _32685_/A 0.07521 ns (at most 0.075), u_output_stage.stage2_data[35]_reg/SI 0.07518 ns (at most 0.075)
 
-The ECO's own check took none of the five faults, because it takes only
-faults between a routed and a held net, and its last round left none of those::
+Both nets of each fault keep A0's names and pins, and A0's routing check found
+no fault. The ECO's last check did see them, in its report
+``5_3_b0_check_drc.rpt``, but as faults between two nets that its last round
+did not route, which it leaves aside as noise of the checker on A0's wires. It
+counted only faults between a routed and a held net::
 
     [INFO FLW-0252] 300 faults in all, 0 between a routed and a held net, 0 held nets among them
+
+Which of the ECO's earlier rounds or resizes changed these wires was not
+traced. A check that counts every net that any round routed, or that compares
+each fault with A0's report, would have named them.
 
 The slew is on a net that a register drives, and the swap stage, which gives a
 driver its faster twin, leaves registers as they are. It said so::

@@ -59,10 +59,11 @@ the same bytes as A0's.
 `runs/signoff.csv` holds the figures of R43 for every configuration, written
 by its runs with `--record`, which later runs compare with.
 
-Open items: B0's top, as above. Its ECO's check takes only faults between a
-routed and a held net, and no round routes both nets of a fault again, and its
-swap stage leaves registers as they are, so the one register that drives the
-slow net (`u_output_stage.stage2_data[17]_reg`) kept its transition.
+Open items: B0's top, as above. Its ECO's last check saw the five faults but
+left them aside as faults between two nets that its last round did not route,
+and its swap stage leaves registers as they are, so the one register that
+drives the slow net (`u_output_stage.stage2_data[17]_reg`) kept its
+transition.
 `signoff/pending` lists both items. The top's B0 slew target of 60 ps touches
 about three times the instances of 65 ps, and a repair round after routing
 that would allow 65 ps was not built. The ECO's spacing obstructions and
