@@ -181,7 +181,10 @@ is 62.6% with the macros counted, and gave a core of 71.28 x 109.35 um. The
 floorplan now counts both, as above: with 3,253.1 um² of cells from the current
 synthesis (run R10) it asks for 8,625.2 um², and the core is 77.004 x 112.050
 um (8,628.3 um² on the row and site grid) in a die of 77.004 x 116.370 um. The
-figures for 1 and 3 mechanisms in run R2 used the old rule.
+figures for 1 and 3 mechanisms in run R2 used the old rule. That die is a goal
+of the block, so a later RTL keeps the core of 8,625.2 um² instead of deriving
+it again (``outline_core_area_um2``): the mended RTL of run R40 synthesizes to
+3,317.3 um² of cells and fills it to 54.7%.
 
 ==========  ===================================  ===================================
 MECHANISMS  West edge, pins facing east          East edge, pins facing west
@@ -541,7 +544,8 @@ section gives::
 
 that is H = 124.4 um and W = 87.6 um. On the row and site grid the floorplan
 makes a core of 87.264 x 125.010 um and a die of 87.264 x 129.330 um (run R31).
-As in the released tile, the 54% counts the synthesized cells. Repair, the tree
+As in the released tile, the 54% counts the synthesized cells, and a later RTL
+keeps the core of run R31 (54.8% at the mended RTL of R40). Repair, the tree
 and hold buffers add to it, more so at 60 ps and 10 ps, and the placed and routed
 utilization is recorded in the run table.
 
