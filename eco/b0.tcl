@@ -498,21 +498,41 @@ dict for {name net} $reroute {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set channel [open $build_dir/objects/b0_reroute.tcl w]
-puts $channel [list set reroute [lsort [dict keys $reroute]]]
-close $channel
 set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     incr routed_nets
   }
 }
-utl::info FLW 206 [format "%d of %d nets to route again (%.2f%%)" [dict size $reroute] $routed_nets \
-  [expr {100.0 * [dict size $reroute] / $routed_nets}]]
 
 # Give the changed nets their global routes
 # The router runs in a session of its own, which reads these guides from the database.
 global_route -end_incremental -congestion_report_file $report_dir/5_3_b0_congestion.rpt
+
+# List every net that has no wire now, with those that the incremental global route took up
+# The global router drops the wires of other nets that it routes again, and the detailed router
+# routes every net without a wire. On the top's ECO of run R43, 85 such nets were routed and
+# not listed, so that the check held them as A0's wires and left aside a fault between one of
+# them and an A0 net, which sign-off then found.
+set unlisted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [dict exists $reroute $name]
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[dict exists $clock_nets $name]} {
+    utl::error FLW 259 "The incremental global route took up the wires of clock net $name"
+  }
+  dict set reroute $name $net
+  lappend unlisted $name
+}
+utl::info FLW 260 "[llength $unlisted] more nets lost their wires in the incremental global route and are routed again"
+set channel [open $build_dir/objects/b0_reroute.tcl w]
+puts $channel [list set reroute [lsort [dict keys $reroute]]]
+close $channel
+utl::info FLW 206 [format "%d of %d nets to route again (%.2f%%)" [dict size $reroute] $routed_nets \
+  [expr {100.0 * [dict size $reroute] / $routed_nets}]]
 foreach obstruction $extent_obstructions {
   odb::dbObstruction_destroy $obstruction
 }

@@ -7,23 +7,27 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] b0_wires.tcl]
-source $build_dir/objects/b0_last_routed.tcl
+source $build_dir/objects/b0_rounds.tcl
+set all_routed [dict keys $routed_round]
 set release_file $build_dir/objects/b0_release.tcl
 set final [expr {[info exists ::env(B0_CHECK_FINAL)] && $::env(B0_CHECK_FINAL) eq "1"}]
 
-# Check every window that holds a routed wire, with every wire as a regular wire
+# Check every window that holds a wire of any round, with every wire as a regular wire
 # The router sees the held wires as fixed special wiring, and on R26's tile it passed 18 corner
 # spacing and end-of-line faults between held and routed wires that sign-off found (run R27).
 # The same checker flags some hundreds of shapes on A0's clean routing, and on the ECO's tile it
-# flagged a corner between two routed nets that sign-off passed. Only faults between a routed and
-# a held net are therefore taken, which the router alone could not see. The whole tile took 24 GB
-# in one check, so the level is checked in windows of 40 um that overlap by 2 um, and a fault
-# that two windows report is counted once.
+# flagged a corner between two routed nets that sign-off passed. Only faults between two nets
+# that the router saw in different rounds are therefore taken: a net of A0 (round 0) against a
+# routed one, or nets of two rounds, the earlier of which the later round held as fixed shapes.
+# A check of the last round's nets alone left aside a fault between an A0 net and a net of the
+# first round on the top of run R43, which sign-off found. The whole tile took 24 GB in one
+# check, so the level is checked in windows of 40 um that overlap by 2 um, and a fault that two
+# windows report is counted once.
 set window 40000
 set overlap 2000
 set die [$block getDieArea]
 set marked [dict create]
-foreach name $last_routed {
+foreach name $all_routed {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     continue
@@ -67,10 +71,13 @@ foreach key [lsort [dict keys $marked]] {
 set channel [open $report w]
 puts -nonewline $channel $text
 close $channel
-utl::info FLW 256 "$windows windows of [dict size $marked] checked around the nets of the last routing"
-set routed [dict create]
-foreach name $last_routed {
-  dict set routed $name 1
+utl::info FLW 256 "$windows windows of [dict size $marked] checked around the nets of every round"
+proc net_round {name} {
+  global routed_round
+  if {[dict exists $routed_round $name]} {
+    return [dict get $routed_round $name]
+  }
+  return 0
 }
 
 # Sort the faults between two nets
@@ -94,33 +101,28 @@ foreach {-> type sources box layer} [regexp -all -inline {violation type: ([^\n]
   if {[llength $nets] != 2} {
     continue
   }
-  set new {}
-  foreach name $nets {
-    if {[dict exists $routed $name]} {
-      lappend new $name
-    }
-  }
-  if {[llength $new] != 1 || [lsearch -exact $nets VDD] >= 0 || [lsearch -exact $nets VSS] >= 0} {
+  lassign $nets first second
+  if {[net_round $first] == [net_round $second] || [lsearch -exact $nets VDD] >= 0 || [lsearch -exact $nets VSS] >= 0} {
     continue
   }
   incr pairs
-  foreach name $nets {
-    if {![dict exists $routed $name]} {
-      dict set held $name 1
-      lappend fault_pairs [list $name [lindex $new 0] "$type on $layer with [lindex $new 0] at $box"]
-    }
+  # The net of the earlier round was held when the later one was routed
+  if {[net_round $first] > [net_round $second]} {
+    lassign [list $second $first] first second
   }
+  dict set held $first 1
+  lappend fault_pairs [list $first $second "$type on $layer with $second at $box"]
 }
 if {$faults == 0 && [regexp {violation type} $text]} {
   utl::error FLW 251 "The design rule report $report could not be read"
 }
-utl::info FLW 252 "$faults faults in all, $pairs between a routed and a held net, [dict size $held] held nets among them"
+utl::info FLW 252 "$faults faults in all, $pairs between nets of different rounds, [dict size $held] held nets among them"
 
 # Check the spacing of the held nets' non-default rules on M3 and above
 # The design rule check above does not read the rules, and the router applies none to held nets.
 # On R28's B0 databases this found 77 faults at the top and 33 in the tile, and none on A0 with
 # every net taken as routed.
-set ndr_faults [ndr_spacing_faults $block $last_routed]
+set ndr_faults [ndr_spacing_faults $block $all_routed]
 set channel [open $report_dir/5_3_b0_check_ndr.rpt w]
 foreach entry $ndr_faults {
   puts $channel [join $entry " : "]
@@ -137,7 +139,7 @@ utl::info FLW 258 "[llength $ndr_faults] places where a routed net runs closer t
 # Stop after the last round, or name the nets of each fault for the next one
 # A held clock net keeps its wires, so only the routed net of its fault is routed again.
 if {$final && $pairs > 0} {
-  utl::error FLW 253 "$pairs faults between a routed and a held net are left after the last routing, listed in $report and $report_dir/5_3_b0_check_ndr.rpt"
+  utl::error FLW 253 "$pairs faults between nets of different rounds are left after the last routing, listed in $report and $report_dir/5_3_b0_check_ndr.rpt"
 }
 set clock_names [clock_net_names]
 set release {}

@@ -10,13 +10,20 @@ set release {}
 if {[file exists $release_file]} {
   source $release_file
 }
+# Each net that a round routes is entered in b0_rounds.tcl with the number of that round, so that
+# the check can tell which wires the router of a later round saw only as fixed shapes.
+set rounds_file $build_dir/objects/b0_rounds.tcl
 if {[llength $release]} {
   read_db $build_dir/objects/5_3_b0_routed.odb
   set reroute [lsort -unique [lmap entry $release {lindex $entry 0}]]
   utl::info FLW 248 "[llength $reroute] nets of the check's faults are routed again"
+  source $rounds_file
+  set round [expr {[tcl::mathfunc::max 0 {*}[dict values $routed_round]] + 1}]
 } else {
   read_db $build_dir/objects/5_3_b0_placed.odb
   source $build_dir/objects/b0_reroute.tcl
+  set routed_round [dict create]
+  set round 1
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -25,6 +32,23 @@ foreach name $reroute {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+
+# The router routes every signal net without a wire, so those are the nets of this round
+set routing {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend routing [$net getName]
+  }
+}
+set listed [dict create]
+foreach name $reroute {
+  dict set listed $name 1
+}
+set unlisted [llength [lmap name $routing {if {[dict exists $listed $name]} continue; set name}]]
+if {$unlisted > 0} {
+  utl::error FLW 261 "$unlisted nets without a wire are not in the list of nets to route"
 }
 source [file join [file dirname [info script]] b0_extent.tcl]
 source [file join [file dirname [info script]] b0_wires.tcl]
@@ -128,7 +152,7 @@ if {$violations > 0} {
   utl::error FLW 209 "The ECO's routing left $violations violations, listed in $drc_report"
 }
 set unrouted {}
-foreach name $reroute {
+foreach name $routing {
   set net [$block findNet $name]
   if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     lappend unrouted $name
@@ -150,6 +174,14 @@ global_connect
 check_placement -verbose -report_file_name $report_dir/check_b0_eco.rpt
 
 set channel [open $build_dir/objects/b0_last_routed.tcl w]
-puts $channel [list set last_routed $reroute]
+puts $channel [list set last_routed $routing]
 close $channel
+foreach name $routing {
+  dict set routed_round $name $round
+}
+set channel [open $rounds_file.new w]
+puts $channel [list set routed_round $routed_round]
+close $channel
+file rename -force $rounds_file.new $rounds_file
+utl::info FLW 262 "Round $round routed [llength $routing] nets, [dict size $routed_round] in all rounds"
 write_db $build_dir/objects/5_3_b0_routed.odb

@@ -8,13 +8,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source $build_dir/objects/b0_touched.tcl
 source $build_dir/objects/b0_a0_cells.tcl
-source $build_dir/objects/b0_reroute.tcl
+source $build_dir/objects/b0_rounds.tcl
 source [file join [file dirname [info script]] figures.tcl]
 
 # Read the routed nets by placement estimates, as repair saw them
 estimate_parasitics -placement
 set estimated [dict create]
-foreach name $reroute {
+foreach name [dict keys $routed_round] {
   set net [get_nets -quiet $name]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
     dict set estimated $name [net_slew $net]
@@ -55,18 +55,21 @@ set swap_setup_ps 6
 set test_pins [get_ports {scan_en test_mode}]
 
 # Give a cell its faster twin, if the library has one and hold allows
-# A twin of another threshold has the same footprint and pins, so the routing stands. Registers,
-# clock cells and cells with less than the hold guard of slack at a pin stay as they are.
-proc swap_faster {instance} {
+# A twin of another threshold has the same footprint and pins, so the routing stands. Clock cells,
+# cells with less than the hold guard of slack at a pin, and registers unless registers is 1 stay
+# as they are. A register keeps its name, place and clock pin; only its threshold changes. The
+# top's ECO of run R43 left three pins at 75.2 ps on a net that a register drives, because this
+# stage then took no register.
+proc swap_faster {instance {registers 0}} {
   global swap_hold_guard_ps
   set inst [sta::sta_to_db_inst $instance]
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} {
+  if {[$master isBlock] || ([$master isSequential] && !$registers)} {
     return ""
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !([$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
       return ""
     }
   }
@@ -95,7 +98,7 @@ set swapped [dict create]
 for {set round 1} {$round <= 2} {incr round} {
   set count 0
   dict for {name load} [slew_drivers $swap_slew_ps] {
-    set twin [swap_faster [sta::find_instance $name]]
+    set twin [swap_faster [sta::find_instance $name] 1]
     if {$twin ne ""} {
       dict set swapped $name slew
       puts $channel "round $round slew: $name to $twin (load $load)"
