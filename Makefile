@@ -29,7 +29,8 @@ BUILD_DIR := $(BUILD_ROOT)/$(LEVEL)
 BLOCK_VIEW_DIR := $(BUILD_ROOT)/prop_tile
 include flow/$(LEVEL).mk
 GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
-ECO_SWAP_SCRIPT ?= $(wildcard flow/eco_swap_$(LEVEL).tcl)
+# A product's own swap stage, flow/eco_swap_LEVEL_PRODUCT.tcl, takes the place of the level's
+ECO_SWAP_SCRIPT ?= $(firstword $(wildcard flow/eco_swap_$(LEVEL)_$(PRODUCT).tcl flow/eco_swap_$(LEVEL).tcl))
 export BUILD_DIR BLOCK_VIEW_DIR RTL_FILES MACRO_NAMES BLOCK_NAMES
 
 export FLOW_SDC

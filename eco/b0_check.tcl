@@ -92,10 +92,11 @@ foreach {-> type sources box layer} [regexp -all -inline {violation type: ([^\n]
   }
   dict set seen "$type $sources $box $layer" 1
   incr faults
+  # The report gives the database's names, escapes included, which a Tcl list would drop
   set nets {}
-  foreach source $sources {
+  foreach source [regexp -all -inline {\S+} $sources] {
     if {[regexp {^net:(.*)$} $source -> name]} {
-      lappend nets [string map {\\ ""} $name]
+      lappend nets $name
     }
   }
   if {[llength $nets] != 2} {

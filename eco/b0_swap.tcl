@@ -90,6 +90,12 @@ proc swap_faster {instance {registers 0}} {
   return [get_name $twin]
 }
 
+# The database's name of an instance, which the tables of touched instances use
+# The timer gives register names without the escapes of their brackets.
+proc db_name {name} {
+  return [[sta::sta_to_db_inst [sta::find_instance $name]] getName]
+}
+
 # Swap the drivers of nets that the extraction reads near the slew limit
 # Repair saw the rerouted nets by placement estimates, which read a 40-load net of the tile
 # 11 ps faster than the extraction did.
@@ -100,7 +106,7 @@ for {set round 1} {$round <= 2} {incr round} {
   dict for {name load} [slew_drivers $swap_slew_ps] {
     set twin [swap_faster [sta::find_instance $name] 1]
     if {$twin ne ""} {
-      dict set swapped $name slew
+      dict set swapped [db_name $name] slew
       puts $channel "round $round slew: $name to $twin (load $load)"
       incr count
     }
@@ -120,7 +126,7 @@ for {set round 1} {$round <= 3} {incr round} {
       -group_path_count 100 -endpoint_path_count 1] {
     foreach pin [[$end path] pins] {
       set name [get_full_name [$pin instance]]
-      if {$name ne "" && ![dict exists $swapped $name]} {
+      if {$name ne "" && ![dict exists $swapped [db_name $name]]} {
         dict set candidates $name [get_full_name [$end pin]]
       }
     }
@@ -129,7 +135,7 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {name endpoint} $candidates {
     set twin [swap_faster [sta::find_instance $name]]
     if {$twin ne ""} {
-      dict set swapped $name setup
+      dict set swapped [db_name $name] setup
       puts $channel "round $round setup: $name to $twin (endpoint $endpoint)"
       incr count
     }
