@@ -44,16 +44,17 @@ proc slew_drivers {limit} {
   set report [sta::redirect_string_end]
   set drivers [dict create]
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    # A port is found as a pin too, but its net only through the database
     set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && $pin ne ""} {
-      if {[sta::is_clock $pin]} {
-        continue
-      }
-      set net [get_nets -of_objects $pin]
-    } elseif {[get_ports -quiet $name] ne ""} {
-      set net [get_nets -quiet $name]
-    } else {
+    if {$pin eq "NULL" || $pin eq ""} {
       utl::error FLW 217 "The slew report names $name, which is neither a pin nor a port"
+    }
+    if {[$pin is_top_level_port]} {
+      set net [sta::find_net [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    } elseif {[sta::is_clock $pin]} {
+      continue
+    } else {
+      set net [get_nets -of_objects $pin]
     }
     if {$net eq ""} {
       utl::error FLW 217 "The slew report names $name, whose net was not found"
