@@ -105,7 +105,6 @@ derivative() {
   else
     not_run m3_cluster_build "the derivative's tile was not built"
   fi
-  [ $cluster_built -eq 0 ] && launch_signoff m3_cluster_signoff signoff/prop_cluster_m3.toml "$signoff_threads"
 
   # Run the project's own checks on the derivative, which reads B0's constraints
   for level in prop_tile prop_cluster; do
@@ -127,6 +126,12 @@ derivative() {
     step "m3_${level}_four_state" env LEVEL=$level PROP_MECHANISMS=3 NETLIST=$m3/$level/6_final.v \
       TILE_NETLIST=$m3/prop_tile/6_final.v WORK=$build/signoff/work/four_state_${level}_m3 bash scripts/four_state.sh
   done
+
+  # Sign off the top once the tile's run has ended
+  # The top's run reads the tile's report for power, ir and levels, and the tile's run empties its
+  # folder first, so a top run beside it fails those checks.
+  [ $tile_built -eq 0 ] && collect_signoff m3_tile_signoff
+  [ $cluster_built -eq 0 ] && launch_signoff m3_cluster_signoff signoff/prop_cluster_m3.toml "$signoff_threads"
   if [ $cluster_built -eq 0 ]; then
     for level in prop_tile prop_cluster; do
       step "m3_${level}_flat_timing" env LEVEL=$level REVISION=b0 REPORT_DIR=$build/signoff/own/flat_timing_${level}_m3 \
@@ -136,8 +141,7 @@ derivative() {
     done
   fi
 
-  # Collect the derivative's sign-off runs, then add up its drop
-  [ $tile_built -eq 0 ] && collect_signoff m3_tile_signoff
+  # Collect the derivative's top, then add up its drop
   if [ $cluster_built -eq 0 ]; then
     collect_signoff m3_cluster_signoff
     step m3_ir_total python3 scripts/ir_total.py --tile $build/signoff/prop_tile_m3 --top $build/signoff/prop_cluster_m3
