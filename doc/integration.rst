@@ -12,10 +12,9 @@ the floorplan, clocking, budgets and power plan in *Design of prop_cluster*.
 Two revisions are delivered. A0 is the base build, and B0 is a hold and
 transition ECO of A0 that leaves its clock tree, macros, pins and power grid as
 they are. You receive the same set of views for each. On the RTL that mends
-the two port defects of release 1.1 (run R43), A0 of both levels and B0's tile
-are signed off, and B0's top is not yet: it has five spacing faults and three
-pins at 75.2 ps of transition, which ``signoff/pending`` lists. The tile's
-``inj_entry`` is 64 bits wide on that RTL, and its south edge has 71 pins.
+the two port defects of release 1.1, A0 and B0 of both levels are signed off
+(run R46). The tile's ``inj_entry`` is 64 bits wide on that RTL, and its south
+edge has 71 pins.
 
 Pins
 ----
@@ -268,7 +267,7 @@ Column           Meaning
 
 Every chain input on the west edge has its twin output on the east edge at the
 same height and on the same layer, so each hop between tiles is a straight wire.
-In the hand-off of run R43's databases the tile has 423 signal pins.
+In the hand-off of run R46's databases the tile has 423 signal pins.
 
 =====  ====  =====  ==============================================================
 Edge   Pins  Layer  Content

@@ -465,3 +465,36 @@ follows the table.
      - B0 top 5
      - A0 tile 3,749.6, top 3,515.5; B0 tile 3,801.1, top 3,587.4
      - `R43 <r40_port_mends.rst>`_
+   * - R44
+     - 4daf7be
+     - derivative tile, its new threshold swap stage on R43's routed tile, development checkout
+     - ``signoff`` failed only ``record`` and the three pending rows, which had nothing left to name
+     - +18.1 (``signoff``)
+     - 0
+     - +2.2 (``signoff``)
+     - 0
+     - 0
+     - 5,144.4 (``signoff``)
+     - `R44 <r44_b0_rounds.rst>`_
+   * - R45
+     - 89e08a5, 6f87cf6, 3ff5438
+     - B0 of both levels made again on R43's A0, the derivative's tile from its ECO, then ``RECORD=1 make signoff``, clean clone
+     - A0 and B0 of both levels and the derivative's tile ``SIGNOFF PASS``, every own check on A0 and B0 passed; the derivative's top failed power, ir and levels on its tile's report, which the tile's run beside it had emptied
+     - A0 tile +13.1, top +28.9; B0 tile +13.7, top +9.5; derivative tile +18.1, top -74.3
+     - 0 on A0, B0 and the derivative's tile
+     - A0 tile +2.5, top +12.5; B0 tile +3.0, top +6.2; derivative tile +2.2, top -0.8
+     - 0
+     - 0
+     - A0 tile 3,749.6, top 3,515.5; B0 tile 3,801.1, top 3,587.4
+     - `R45 <r44_b0_rounds.rst>`_
+   * - R46
+     - 62cf0c2
+     - all six configurations, ``RECORD=1 make signoff`` again, clean clone
+     - ``64 passed, 2 failed``: A0 and B0 of both levels and the derivative's tile ``SIGNOFF PASS``, every own check on them passed; the derivative's top ``SIGNOFF OPEN`` and its flat timing failed
+     - A0 tile +13.1, top +28.9; B0 tile +13.7, top +9.5; derivative tile +18.1, top -74.3
+     - 0 on A0, B0 and the derivative's tile
+     - A0 tile +2.5, top +12.5; B0 tile +3.0, top +6.2; derivative tile +2.2, top -0.8
+     - 0
+     - 0
+     - A0 tile 3,749.6, top 3,515.5; B0 tile 3,801.1, top 3,587.4; derivative tile 5,144.4, top 4,099.7
+     - `R46 <r44_b0_rounds.rst>`_

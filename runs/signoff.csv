@@ -16,19 +16,19 @@ prop_cluster,timed_endpoints,23645
 prop_cluster,wire_length_um,167312
 prop_cluster_b0,bench_cells_per_kcycle,1000
 prop_cluster_b0,bench_latency_cycles,1094
-prop_cluster_b0,cell_area_um2,3587.37
+prop_cluster_b0,cell_area_um2,3587.39
 prop_cluster_b0,core_area_um2,54743.4
 prop_cluster_b0,die_area_um2,56583.5
 prop_cluster_b0,excepted_endpoints,5026
 prop_cluster_b0,exceptions,12
-prop_cluster_b0,hold_slack_ns,0.0062
+prop_cluster_b0,hold_slack_ns,0.006212
 prop_cluster_b0,max_delays_ns,10.943
 prop_cluster_b0,period_ns,0.943
 prop_cluster_b0,power_mw,271.225
-prop_cluster_b0,setup_slack_ns,0.009335
+prop_cluster_b0,setup_slack_ns,0.009455
 prop_cluster_b0,synth_cells,20798
 prop_cluster_b0,timed_endpoints,23645
-prop_cluster_b0,wire_length_um,167946
+prop_cluster_b0,wire_length_um,167961
 prop_cluster_m3,bench_cells_per_kcycle,1000
 prop_cluster_m3,bench_latency_cycles,1094
 prop_cluster_m3,cell_area_um2,4099.68
@@ -39,7 +39,7 @@ prop_cluster_m3,exceptions,12
 prop_cluster_m3,hold_slack_ns,-0.000807
 prop_cluster_m3,max_delays_ns,10.943
 prop_cluster_m3,period_ns,0.943
-prop_cluster_m3,power_mw,332.73
+prop_cluster_m3,power_mw,332.735
 prop_cluster_m3,setup_slack_ns,-0.074347
 prop_cluster_m3,synth_cells,22968
 prop_cluster_m3,timed_endpoints,25421
@@ -67,7 +67,7 @@ prop_tile_b0,excepted_endpoints,0
 prop_tile_b0,exceptions,6
 prop_tile_b0,hold_slack_ns,0.002989
 prop_tile_b0,period_ns,0.943
-prop_tile_b0,power_mw,61.6825
+prop_tile_b0,power_mw,61.6826
 prop_tile_b0,setup_slack_ns,0.01367
 prop_tile_b0,synth_cells,23243
 prop_tile_b0,timed_endpoints,22545
@@ -79,10 +79,10 @@ prop_tile_m3,core_area_um2,10908.9
 prop_tile_m3,die_area_um2,11285.9
 prop_tile_m3,excepted_endpoints,0
 prop_tile_m3,exceptions,6
-prop_tile_m3,hold_slack_ns,-0.00245
+prop_tile_m3,hold_slack_ns,0.002218
 prop_tile_m3,period_ns,0.943
-prop_tile_m3,power_mw,76.7544
-prop_tile_m3,setup_slack_ns,-0.002165
+prop_tile_m3,power_mw,76.7556
+prop_tile_m3,setup_slack_ns,0.018142
 prop_tile_m3,synth_cells,30594
 prop_tile_m3,timed_endpoints,27399
 prop_tile_m3,wire_length_um,160829

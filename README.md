@@ -22,20 +22,18 @@ pictures` the placed and routed pictures of each level in `doc/images/`.
 The RTL was mended after release 1.1 for two defects that tests at the ports
 found (rows V-2 and V-3 of `doc/design_review.rst`), and every configuration
 was laid out again from it. `RECORD=1 make signoff` in a clean clone of commit
-a487654, with an empty HOME (run R43, `runs/r40_port_mends.rst`), signed off
-three of the four released configurations: `SIGNOFF PASS prop_tile: 28
-passed`, `SIGNOFF PASS prop_cluster: 29 passed` and `SIGNOFF PASS prop_tile_b0:
-29 passed`. The B0 top did not pass: `SIGNOFF FAIL prop_cluster_b0: 28 passed;
-failed: routing, electrical`, with five spacing faults between two nets that
-its ECO routed again and three pins at 75.2 ps of transition against 75 ps.
-Every check of the project's own passed on A0 and B0. The run reused the
-layouts that earlier runs in the same clone had built, where make's stamps
-found the content of their inputs unchanged, so it is not a release run with
-an empty build folder.
+62cf0c2, with an empty HOME (run R46, `runs/r44_b0_rounds.rst`), signed off all
+four released configurations and the derivative's tile: `SIGNOFF PASS
+prop_tile: 28 passed`, `SIGNOFF PASS prop_cluster: 29 passed`, `SIGNOFF PASS
+prop_tile_b0: 29 passed`, `SIGNOFF PASS prop_cluster_b0: 30 passed` and
+`SIGNOFF PASS prop_tile_m3: 28 passed`. Every check of the project's own passed
+on A0 and B0. The run reused the layouts that earlier runs in the same clone
+had built, where make's stamps found the content of their inputs unchanged, so
+it is not a release run with an empty build folder.
 
 Release 1.1 (156ba74, run R30) is superseded, because its RTL has the two
-defects. No release has been made on the mended RTL yet: B0's top is open, and
-so is the derivative (below).
+defects. No release has been made on the mended RTL yet: the A0 and B0 layouts
+are signed off, and the derivative's top is open (below).
 
 A0 is the base stepping. B0 is the hold and transition ECO of A0 (10 ps of hold
 uncertainty, 75 ps of data transition), made by `make b0` on A0's routed
@@ -43,28 +41,31 @@ databases. It keeps every wire and via of A0's clock nets
 (`scripts/check_frozen.tcl`: 29,096 shapes on the tile's 498 clock nets, 28,410
 on the top's 561) and routes again only the nets that it changed and the
 untouched nets that it names in the build reports (`signoff`'s
-`nets_rerouted`: 1,906 in the tile and 3,920 in the top). The router applies no
+`nets_rerouted`: 1,906 in the tile and 3,925 in the top). The router applies no
 non-default rule to the clock wires that the ECO holds, so the ECO keeps their
 double spacing with obstructions along them, and
 `scripts/check_ndr_spacing.tcl` checks it on every level.
 
-B0 touched 2.39% of the tile's instances and 4.99% of the top's, within 8%:
+B0 touched 2.40% of the tile's instances and 5.01% of the top's, within 8%:
 slew repair upsizes drivers first and then buffers, to targets of 68 ps and 60
 ps that come from the measured spread between placement estimate and
 extraction. The tables of touched instances, with each one's hold slack and
 transition before and after, are `runs/prop_tile_b0_touched.csv` and
-`runs/prop_cluster_b0_touched.csv` (R43). The B0 tile's LEF and pin order are
+`runs/prop_cluster_b0_touched.csv` (R45). The B0 tile's LEF and pin order are
 the same bytes as A0's.
 
-`runs/signoff.csv` holds the figures of R43 for every configuration, written
+The ECO routes in rounds. Each round records the nets that it routed, every
+net without a wire among them, and a check with the router's rules takes every
+fault between nets of two rounds, A0's wires counting as round 0, and names
+both nets for the next round; after the fourth round such a fault stops the
+build. The last stage gives the driver of a net over 72 ps, a register or a
+port's driver too, its faster twin where hold allows. In R45 the tile took four
+rounds and the top three.
+
+`runs/signoff.csv` holds the figures of R46 for every configuration, written
 by its runs with `--record`, which later runs compare with.
 
-Open items: B0's top, as above. Its ECO's last check saw the five faults but
-left them aside as faults between two nets that its last round did not route,
-and its swap stage leaves registers as they are, so the one register that
-drives the slow net (`u_output_stage.stage2_data[17]_reg`) kept its
-transition.
-`signoff/pending` lists both items. The top's B0 slew target of 60 ps touches
+Open items: the derivative's top (below). The top's B0 slew target of 60 ps touches
 about three times the instances of 65 ps, and a repair round after routing
 that would allow 65 ps was not built. The ECO's spacing obstructions and
 `check_ndr_spacing.tcl` cover M3 and above, not M1 and M2. The B0 limits files
@@ -73,34 +74,48 @@ themselves locked. The SRAM macros have only a typical view, so their timing
 carries a 10% derate and every figure that depends on them is an estimate. The
 top's DRC deck is run by `signoff` on a sample of its windows.
 
+Two weaknesses of the flow were found by reading it and are not mended, because
+mending them would lay out again the signed-off A0 top:
+
+- The top's swap stage (`flow/eco_swap_prop_cluster.tcl`) converts a pin's hold
+  slack, which the timer gives in ps, as if it were in seconds, so its hold guard
+  of 10 ps stops a swap only where the slack is negative. A0's top met hold by
+  12.5 ps at sign-off with it.
+- Make's stamps name the tile's views only at the top's floorplan. A tile whose
+  views change while the top's floorplan comes out the same leaves the top's
+  placement, tree and routing as they were, and only the final database and
+  GDS are made again; `signoff` then times that top on the new views. This
+  happened to the derivative's top in R45.
+
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Tile latency, gap-free | at most 275 cycles | 272 | 272 | R43 |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 | R43 |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels | R43 |
-| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R43, and CI |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | 93% and 100% on both levels | R43, and CI |
-| Tile setup at SS | WNS 0 | +13.1 ps | +13.7 ps | R43 |
-| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.5 ps | +3.0 ps | R43 |
-| Top setup and hold | 0 ps | +28.9 ps and +12.5 ps | +9.3 ps and +6.2 ps | R43 |
-| Flat setup and hold, both levels | 0 ps | +13.1 ps and +2.5 ps | +9.3 ps and +3.0 ps | R43 (`scripts/flat_timing.tcl`) |
-| Maximum data transition | 100 ps (A0), 75 ps (B0) | tile 84.8 ps, top 93.0 ps at SS | tile 72.5 ps; top 75.2 ps at SS, open | R43 |
-| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps, top 55.6 ps, at SS | tile 44.6 ps, top 54.9 ps, at SS | R43 (`scripts/clock_slew.tcl`, every corner and mode) |
-| Tile clock pins apart | 10 ps at every corner | 4.8 ps at SS, 3.0 ps at FF | 6.0 ps at SS, 4.1 ps at FF | R43 (`scripts/flat_timing.tcl`) |
-| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.2 ps, top 24.6 ps | tile 12.3 ps, top 25.7 ps | R43 |
-| Tile register skew at SS | none set | 32.5 ps | 32.5 ps | R43 |
-| SLVT share | at most 35% | tile 3.4%, top 2.2% | tile 3.3%, top 2.3% | R43 (`scripts/check_targets.tcl`) |
-| B0 instances touched | at most 8% of A0's | | tile 2.39%, top 4.99% | R43 |
-| B0 hold cells | under 10% of cell area | | tile 4.17%, top 2.78% | R43 |
-| Routing | no fault | clean on both levels | tile clean; top 5 spacing faults, open | R43 |
-| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile | 54.7% as synthesized; routed tile 59.7%, top 26.0% | routed tile 60.3%, top 26.4% | R43 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
-| Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | frozen | R15, R43 |
-| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R43 |
-| Top channels | at most 12 um | 10.26 um | frozen | R15, R43 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.35%, top 1.93%, together 2.17% (VDD) and 2.23% (VSS) | tile 0.36%, top 1.93%, together 2.18% (VDD) and 2.24% (VSS) | R43 (`signoff`, and `scripts/ir_total.py` for the sums) |
-| Power at the workload | | tile 61.6 mW, block 270.7 mW | tile 61.7 mW, block 271.2 mW | R43 |
+| Tile latency, gap-free | at most 275 cycles | 272 | 272 | R46 |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 | R46 |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels | R46 |
+| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R46, and CI |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | 93% and 100% on both levels | R46, and CI |
+| Tile setup at SS | WNS 0 | +13.1 ps | +13.7 ps | R46 |
+| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.5 ps | +3.0 ps | R46 |
+| Top setup and hold | 0 ps | +28.9 ps and +12.5 ps | +9.5 ps and +6.2 ps | R46 |
+| Flat setup and hold, both levels | 0 ps | +13.1 ps and +2.5 ps | +9.5 ps and +3.0 ps | R46 (`scripts/flat_timing.tcl`) |
+| Maximum data transition | 100 ps (A0), 75 ps (B0) | tile 84.8 ps, top 93.0 ps at SS | tile 71.3 ps, top 72.0 ps at SS | R46 |
+| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps, top 55.6 ps, at SS | tile 44.6 ps, top 54.8 ps, at SS | R46 (`scripts/clock_slew.tcl`, every corner and mode) |
+| Tile clock pins apart | 10 ps at every corner | 4.8 ps at SS, 3.0 ps at FF | 5.9 ps at SS, 4.0 ps at FF | R46 (`scripts/flat_timing.tcl`) |
+| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.2 ps, top 24.6 ps | tile 12.3 ps, top 25.7 ps | R46 |
+| Tile register skew at SS | none set | 32.5 ps | 32.5 ps | R46 |
+| SLVT share | at most 35% | tile 3.4%, top 2.2% | tile 3.3%, top 2.3% | R46 (`scripts/check_targets.tcl`) |
+| B0 instances touched | at most 8% of A0's | | tile 2.40%, top 5.01% | R46 |
+| B0 hold cells | under 10% of cell area | | tile 4.17%, top 2.78% | R46 |
+| Routing | no fault | clean on both levels | clean on both levels | R46 |
+| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile | 54.7% as synthesized; routed tile 59.7%, top 26.0% | routed tile 60.3%, top 26.4% | R46 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
+| Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | frozen | R15, R46 |
+| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R46 |
+| Top channels | at most 12 um | 10.26 um | frozen | R15, R46 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.35%, top 1.93%, together 2.17% (VDD) and 2.23% (VSS) | tile 0.36%, top 1.93%, together 2.18% (VDD) and 2.24% (VSS) | R46 (`signoff`, and `scripts/ir_total.py` for the sums) |
+| Power at the workload | | tile 61.6 mW, block 270.7 mW | tile 61.7 mW, block 271.2 mW | R46 |
 
-The figures of the rows marked R43 are from run R43 on the mended RTL.
+The figures of the rows marked R46 are from run R46 on the mended RTL; A0's
+layouts are those of R40 and R43, and B0's those of R45.
 
 ### The derivative at three mechanisms
 
@@ -116,37 +131,37 @@ review rows M3-1 to M3-8 of `doc/design_review.rst`, and its runs R31 to R39
 
 Release 1.2 is not made yet. The derivative was laid out again on the mended
 RTL in R43, in the outlines of R38 (its tile core is kept, at 54.8% as
-synthesized). Neither level is signed off: `signoff` ends with `SIGNOFF OPEN
-prop_tile_m3: 26 passed; open: slack, electrical` and `SIGNOFF OPEN
-prop_cluster_m3: 26 passed; open: slack, electrical, levels`, whose items
-`signoff/pending` lists. The project's own checks fail on the tile's clock
-slew (60.2 ps at SS on two pins of one net) and on flat timing at both levels,
-and pass on the rest. The tile misses setup by 2.2 ps on a path of the
-injection queue, which the whole-number compare lengthened, and hold by 2.5 ps
-at a chain head. The top misses setup by 74.3 ps between the input stage's row
-and column counters, whose cells the placer spread along long wires, and nine
-pins read up to 120.3 ps of transition. The A0 top meets the same logic with
-room. These are the derivative's open items, and none was mended here.
+synthesized). Its tile then took a threshold swap stage after its post-route
+ECO (`flow/eco_swap_prop_tile_m3.tcl`, R44 and R45), and is signed off:
+`SIGNOFF PASS prop_tile_m3: 28 passed` in R46, with every own check on it
+passing. The top is not: `SIGNOFF OPEN prop_cluster_m3: 27 passed; open:
+slack, electrical`, whose items `signoff/pending` lists, and the project's flat
+timing fails on it. The top misses setup by 74.3 ps between the input stage's
+row and column counters, whose cells the placer spread along long wires and
+whose registers hang on two trunks of the tree 90 ps apart, misses hold by 0.8
+ps at an injection buffer's address, and nine pins read up to 120.3 ps of
+transition. The A0 top meets the same logic with room. These are the
+derivative's open items; the top was not placed or routed again after R43.
 
 | Target | Specification | Derivative | Run |
 |---|---|---|---|
-| Cells | tile at most 70,000, top's own at most 30,000 | tile 30,594 synthesized and 37,828 routed; top 22,968 synthesized and 31,446 routed | R43 |
+| Cells | tile at most 70,000, top's own at most 30,000 | tile 30,594 synthesized and 37,828 routed; top 22,968 synthesized and 31,446 routed | R46 |
 | SRAM macros | 4 x 6 + 2 = 26 | 26 | R31 |
 | Tile outline | 54% of the synthesized area with macros | core 87.264 x 125.010 um, die 87.264 x 129.330 um (11,285.9 um²), kept from R38 | R31, R43 |
 | Block outline | about 3.2:1, channels at most 12 um | 467.748 x 145.800 um (68,197.7 um²), 3.21:1, channels 10.368 um | R31, R43 |
-| Tile latency, gap-free | at most 275 cycles | 272 | R43 (`signoff` bench) |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R43 (`signoff` bench) |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R43, and CI |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | tile 100% and 100%, top 100% and 99.6%; 28 of 30 and 20 of 20 on both levels | R43 |
-| Tile setup and hold | 0 ps, 10 ps hold uncertainty | -2.2 ps and -2.5 ps, open | R43 (`signoff`) |
-| Top setup and hold | 0 ps | -74.3 ps and -0.8 ps, open | R43 (`signoff`) |
-| Maximum data transition | 75 ps | tile 75.8 ps, top 120.3 ps at SS, open | R43 |
-| Clock-net slew, every clock pin | 60 ps | tile 60.2 ps, open; top 44.5 ps; at SS | R43 (`scripts/clock_slew.tcl`) |
-| Tile clock pins apart | 10 ps at every corner | 3.1 ps at SS, 5.0 ps at FF | R43 (`scripts/flat_timing.tcl`) |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.385% (VDD) and 0.364% (VSS); top 2.00% and 2.33% with pads every 36 um; together 2.39% and 2.69% | R43 (`signoff`, `scripts/ir_total.py`) |
-| SLVT share | at most 35% | tile 1.6%, top 3.7% | R43 (`scripts/check_targets.tcl`) |
-| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile as synthesized | 54.8% as synthesized; routed tile 62.6%, top 26.2% | R43 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
-| Power at the workload | | tile 76.8 mW, block 332.7 mW | R43 |
+| Tile latency, gap-free | at most 275 cycles | 272 | R46 (`signoff` bench) |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R46 (`signoff` bench) |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R46, and CI |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | tile 100% and 100%, top 100% and 99.6%; 28 of 30 and 20 of 20 on both levels | R46 |
+| Tile setup and hold | 0 ps, 10 ps hold uncertainty | +18.1 ps and +2.2 ps | R46 (`signoff`) |
+| Top setup and hold | 0 ps | -74.3 ps and -0.8 ps, open | R46 (`signoff`) |
+| Maximum data transition | 75 ps | tile 71.5 ps; top 120.3 ps at SS, open | R46 |
+| Clock-net slew, every clock pin | 60 ps | tile 54.4 ps, top 44.5 ps, at SS | R46 (`scripts/clock_slew.tcl`) |
+| Tile clock pins apart | 10 ps at every corner | 3.1 ps at SS, 5.0 ps at FF | R46 (`scripts/flat_timing.tcl`) |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.385% (VDD) and 0.364% (VSS); top 2.00% and 2.33% with pads every 36 um; together 2.39% and 2.69% | R46 (`signoff`, `scripts/ir_total.py`) |
+| SLVT share | at most 35% | tile 1.6%, top 3.7% | R46 (`scripts/check_targets.tcl`) |
+| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile as synthesized | 54.8% as synthesized; routed tile 62.6%, top 26.2% | R46 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
+| Power at the workload | | tile 76.8 mW, block 332.7 mW | R46 |
 
 ![The derivative's routed top of run R43](doc/images/readme_prop_cluster_m3.png)
 
@@ -233,7 +248,7 @@ with status 0 fails CI.
 |---|---|
 | `make synth LEVEL=prop_tile` | `build/prop_tile/1_synth.v` |
 | `make place LEVEL=prop_tile` | floorplan, power grid, placement, `build/prop_tile/4_place.odb` |
-| `make finish LEVEL=prop_tile` | scan, clock tree, routing, hold ECO, `6_final.odb` and `6_final.gds` (the top also takes its threshold swaps after the ECO) |
+| `make finish LEVEL=prop_tile` | scan, clock tree, routing, hold ECO, `6_final.odb` and `6_final.gds` (the top, and the derivative's tile with `flow/eco_swap_prop_tile_m3.tcl`, also take threshold swaps after the ECO) |
 | `make abstract` | the tile's LEF and one Liberty view per corner, each written in a session of its own from the routed tile and its parasitics (`ABSTRACT_SOURCE=4_2_scan` takes the placed and stitched tile, as CI does) |
 | `make finish LEVEL=prop_cluster` | the top to GDS, with the four tiles as macros |
 | `make b0 LEVEL=...` | the B0 ECO on the level's routed A0 database, into `build/LEVEL_b0/` (the top takes the B0 tile's views) |
@@ -270,8 +285,9 @@ folders and `M3_THREADS` (default 8): both levels to GDS, `signoff run` on
 that apply to a full build (targets, floorplan, non-default spacing, clock
 slew, scan flush, four-state, flat timing with the tile clock pins and the IR
 total), all with B0's constraints, and `make handoff-m3`. Its outcomes are added
-to the same summary, and its log is `build/signoff/logs/derivative.log`. No run
-of the whole `make signoff` with the derivative has been made yet.
+to the same summary, and its log is `build/signoff/logs/derivative.log`. The
+derivative's top is signed off once its tile's run has ended, because it reads
+the tile's report.
 
 | Script | Check |
 |---|---|
