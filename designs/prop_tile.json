@@ -24,6 +24,7 @@
       "+test=saturate",
       "+test=classes",
       "+test=inject",
+      "+test=late_pair",
       "+test=late_segments",
       "+test=config",
       "+test=reset +seed=3",
