@@ -498,3 +498,14 @@ follows the table.
      - 0
      - A0 tile 3,749.6, top 3,515.5; B0 tile 3,801.1, top 3,587.4; derivative tile 5,144.4, top 4,099.7
      - `R46 <r44_b0_rounds.rst>`_
+   * - R47
+     - 6224172
+     - A0 tile, ``signoff`` with ``+test=late_pair`` added to its bench list, clean clone
+     - ``SIGNOFF PASS prop_tile: 29 passed``, ``record`` compared with R46
+     - +13.1 (``signoff``)
+     - 0
+     - +2.5 (``signoff``)
+     - 0
+     - 0
+     - 3,749.6 (``signoff``)
+     - `R47 <r44_b0_rounds.rst>`_

@@ -1,4 +1,4 @@
-R44 and R45: B0's routing rounds and swaps mended, the derivative's tile closed
+R44 to R47: B0's routing rounds and swaps mended, the derivative's tile closed
 ===============================================================================
 
 R43 signed off A0 of both levels and B0's tile on the mended RTL, but not B0's
@@ -202,6 +202,17 @@ The B0 tile clock pins were 5.9 ps apart at SS and 4.0 ps at FF, the
 derivative's 3.1 and 5.0 ps. ``scripts/check_frozen.tcl`` found every clock wire
 of A0 kept (29,096 shapes on the tile's 498 clock nets, 28,410 on the top's
 561), and ``signoff`` counted 1,906 and 3,925 nets routed again.
+
+The tile's bench list with late_pair (R47)
+------------------------------------------
+
+The A0 tile's bench list lacked ``+test=late_pair``, which the derivative's
+list has. With it added (6224172), ``signoff run signoff/prop_tile.toml`` on the
+same tile, in the clean clone with an ``--out`` of its own, passed, its figures
+compared with R46's record::
+
+    run/test=late_pair pass BENCH PASS
+    SIGNOFF PASS prop_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not done
 --------

@@ -27,7 +27,9 @@ four released configurations and the derivative's tile: `SIGNOFF PASS
 prop_tile: 28 passed`, `SIGNOFF PASS prop_cluster: 29 passed`, `SIGNOFF PASS
 prop_tile_b0: 29 passed`, `SIGNOFF PASS prop_cluster_b0: 30 passed` and
 `SIGNOFF PASS prop_tile_m3: 28 passed`. Every check of the project's own passed
-on A0 and B0. The run reused the layouts that earlier runs in the same clone
+on A0 and B0. The tile's bench list then gained `late_pair`, and the tile's run
+passed again with it (R47, `SIGNOFF PASS prop_tile: 29 passed`, compared with
+R46's record). The run reused the layouts that earlier runs in the same clone
 had built, where make's stamps found the content of their inputs unchanged, so
 it is not a release run with an empty build folder.
 
