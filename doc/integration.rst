@@ -11,10 +11,10 @@ the floorplan, clocking, budgets and power plan in *Design of prop_cluster*.
 
 Two revisions are delivered. A0 is the base build, and B0 is a hold and
 transition ECO of A0 that leaves its clock tree, macros, pins and power grid as
-they are. You receive the same set of views for each. On the RTL that mends
-the two port defects of release 1.1, A0 and B0 of both levels are signed off
-(run R46). The tile's ``inj_entry`` is 64 bits wide on that RTL, and its south
-edge has 71 pins.
+they are. You receive the same set of views for each. On the RTL frozen at
+commit dc785f9, A0 and B0 of both levels are signed off (run R46). Release 1.1
+is superseded (rows V-2 and V-3 of *Design review of prop_cluster*). The tile's
+``inj_entry`` is 64 bits wide, and its south edge has 71 pins.
 
 Pins
 ----

@@ -232,11 +232,14 @@ The port is a four-phase handshake on ``cfg_clk``. You set ``reg_write``,
 ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high (zero after
 a write). You then lower ``reg_req``, and the port lowers ``reg_ack``. You may
 raise ``reg_req`` again once ``reg_ack`` is low. Every access is performed in
-the ``clk`` domain, exactly once, within four ``cfg_clk`` cycles of the edge
-that samples ``reg_req`` high, and before ``reg_ack`` rises. Outside resets,
-``reg_ack`` rises at most five ``cfg_clk`` cycles after the edge that samples
-``reg_req`` high, and falls at most five cycles after the edge that samples it
-low.
+the ``clk`` domain, exactly once, and before ``reg_ack`` rises. With the
+functional clocks (``clk`` at 943 ps, ``cfg_clk`` at 8 ns), it is performed
+within four ``cfg_clk`` cycles of the edge that samples ``reg_req`` high, and,
+outside resets, ``reg_ack`` rises at most five ``cfg_clk`` cycles after that
+edge and falls at most five cycles after the edge that samples ``reg_req`` low.
+With both clocks at 10 ns, as in capture mode, an access is performed within
+five ``cfg_clk`` cycles, and ``reg_ack`` rises at most eight cycles and falls at
+most seven cycles after those edges.
 
 Register map
 ~~~~~~~~~~~~
@@ -340,8 +343,9 @@ taken then are emptied by the reset.
 A request sampled in the first three ``cfg_clk`` cycles after ``rst_n`` falls is
 either taken as in flight (acknowledged once and never performed) or held and
 performed after the reset. A request whose ``reg_req`` falls while ``cfg_rst_n``
-is low may have been performed or not. If it was, it was performed within four
-``cfg_clk`` cycles of the edge that sampled ``reg_req`` high. When both resets
+is low may have been performed or not. If it was, it was performed within the
+time given under Register port, counted from the edge that sampled ``reg_req``
+high. When both resets
 are applied, a request in flight is acknowledged after them, a read with zero,
 and is never performed after them. A request raised during them is taken after
 them.

@@ -19,23 +19,21 @@ pictures` the placed and routed pictures of each level in `doc/images/`.
 
 ## Status
 
-The RTL was mended after release 1.1 for two defects that tests at the ports
-found (rows V-2 and V-3 of `doc/design_review.rst`), and every configuration
-was laid out again from it. `RECORD=1 make signoff` in a clean clone of commit
-62cf0c2, with an empty HOME (run R46, `runs/r44_b0_rounds.rst`), signed off all
-four released configurations and the derivative's tile: `SIGNOFF PASS
-prop_tile: 28 passed`, `SIGNOFF PASS prop_cluster: 29 passed`, `SIGNOFF PASS
-prop_tile_b0: 29 passed`, `SIGNOFF PASS prop_cluster_b0: 30 passed` and
-`SIGNOFF PASS prop_tile_m3: 28 passed`. Every check of the project's own passed
-on A0 and B0. The tile's bench list then gained `late_pair`, and the tile's run
-passed again with it (R47, `SIGNOFF PASS prop_tile: 29 passed`, compared with
-R46's record). The run reused the layouts that earlier runs in the same clone
-had built, where make's stamps found the content of their inputs unchanged, so
-it is not a release run with an empty build folder.
+The RTL is frozen at commit dc785f9 (RTL freeze, below). `RECORD=1 make
+signoff` in a clean clone of commit 62cf0c2, with an empty HOME (run R46,
+`runs/r44_b0_rounds.rst`), signed off all four released configurations and the
+derivative's tile: `SIGNOFF PASS prop_tile: 28 passed`, `SIGNOFF PASS
+prop_cluster: 29 passed`, `SIGNOFF PASS prop_tile_b0: 29 passed`, `SIGNOFF PASS
+prop_cluster_b0: 30 passed` and `SIGNOFF PASS prop_tile_m3: 28 passed`. Every
+check of the project's own passed on A0 and B0. With `late_pair` on the tile's
+bench list, the tile's run passed again (R47, `SIGNOFF PASS prop_tile: 29
+passed`, compared with R46's record). The run reused the layouts that earlier
+runs in the same clone had built, where make's stamps found the content of their
+inputs unchanged, so it is not a release run with an empty build folder.
 
-Release 1.1 (156ba74, run R30) is superseded, because its RTL has the two
-defects. No release has been made on the mended RTL yet: the A0 and B0 layouts
-are signed off, and the derivative's top is open (below).
+Release 1.1 (156ba74, run R30) is superseded (rows V-2 and V-3 of
+`doc/design_review.rst`). No release has been made on the frozen RTL yet: the
+A0 and B0 layouts are signed off, and the derivative's top is open (below).
 
 A0 is the base stepping. B0 is the hold and transition ECO of A0 (10 ps of hold
 uncertainty, 75 ps of data transition), made by `make b0` on A0's routed
@@ -116,7 +114,7 @@ mending them would lay out again the signed-off A0 top:
 | Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.35%, top 1.93%, together 2.17% (VDD) and 2.23% (VSS) | tile 0.36%, top 1.93%, together 2.18% (VDD) and 2.24% (VSS) | R46 (`signoff`, and `scripts/ir_total.py` for the sums) |
 | Power at the workload | | tile 61.6 mW, block 270.7 mW | tile 61.7 mW, block 271.2 mW | R46 |
 
-The figures of the rows marked R46 are from run R46 on the mended RTL; A0's
+The figures of the rows marked R46 are from run R46 on the frozen RTL; A0's
 layouts are those of R40 and R43, and B0's those of R45.
 
 ### The derivative at three mechanisms
@@ -131,7 +129,7 @@ plan is the section *Derivative at three mechanisms* of `doc/plan.rst`, its
 review rows M3-1 to M3-8 of `doc/design_review.rst`, and its runs R31 to R39
 (`runs/r31_derivative.rst`) and R43 (`runs/r40_port_mends.rst`).
 
-Release 1.2 is not made yet. The derivative was laid out again on the mended
+Release 1.2 is not made yet. The derivative was laid out again on the frozen
 RTL in R43, in the outlines of R38 (its tile core is kept, at 54.8% as
 synthesized). Its tile then took a threshold swap stage after its post-route
 ECO (`flow/eco_swap_prop_tile_m3.tcl`, R44 and R45), and is signed off:
@@ -177,19 +175,15 @@ OCV derates, from `signoff`'s own extraction.
 ## RTL freeze
 
 The RTL is frozen as of commit dc785f9, the last change to `rtl/` and
-`models/`. It mends two defects that tests at the ports found in the RTL of
-the first freeze (a28bb1b, runs R9 to R39): lists that reached their tile four
-segments late were applied to the wrong cells, and a drain armed at a strip
-boundary let the next cell start a strip (rows V-2 and V-3 of
-`doc/design_review.rst`). At the first freeze, synthesis sized the tile's core
-at 54% utilization with its macros counted, which gives a tile die of 77.004 x
-116.370 um (8,960.96 um²) around a core of 77.004 x 112.050 um, and a block die
-of 425.952 x 132.840 um (56,583.5 um²), 3.21:1, around four tiles at a pitch of
-87.264 um. These die areas are the goals on `die_area_um2` of each level, so
-the mended RTL is placed into the same outlines
+`models/`. The die areas are the goals on `die_area_um2` of each level: a tile
+die of 77.004 x 116.370 um (8,960.96 um²) around a core of 77.004 x 112.050 um,
+and a block die of 425.952 x 132.840 um (56,583.5 um²), 3.21:1, around four
+tiles at a pitch of 87.264 um. They were sized where synthesis of the RTL at
+commit a28bb1b put the tile's core at 54% utilization with its macros counted.
+The RTL at dc785f9 is placed into the same outlines
 (`outline_core_area_um2` in `flow/settings/prop_tile.tcl`), at 54.7% as
-synthesized. After the freeze an RTL change needs a reason from a report, a
-review or a failing test.
+synthesized. An RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Documents
 
