@@ -7,8 +7,16 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set eco_swap_setup_ps 20
-set eco_swap_slew_ps 90
-set eco_swap_hold_guard_ps 10
+
+# Slew target and hold guard, which a product's settings may set
+# The released top was laid out and signed off with a guard that only negative hold slack tripped,
+# so that any cell with positive hold slack could take its faster twin; it keeps that guard of 0 ps.
+if {![info exists eco_swap_slew_ps]} {
+  set eco_swap_slew_ps 90
+}
+if {![info exists eco_swap_hold_guard_ps]} {
+  set eco_swap_hold_guard_ps 0
+}
 
 # Annotate each corner from the ECO's extraction
 # Extracting here would drop the router's patches from the database that this stage writes, as
@@ -111,7 +119,7 @@ proc swap_faster {instance} {
   }
   foreach pin [get_pins -of_objects $instance] {
     set hold [get_property $pin slack_min]
-    if {[string is double -strict $hold] && [sta::time_sta_ui $hold] < $eco_swap_hold_guard_ps} {
+    if {[string is double -strict $hold] && $hold < $eco_swap_hold_guard_ps} {
       return ""
     }
   }

@@ -110,6 +110,43 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 57 "[llength $registers] output stage registers fixed in the east strip, $shared strip length registers in the south channel"
 
+# Fix the input stage's strip counters beside tile 0's input pins, where the level lists them
+# Left to the placer, the row and column counters and the pad state went beside the strip length
+# register in the middle of the south channel. The pad start at a strip boundary closes a loop
+# from the counters through the drain and port flops in the west region and back to the counters,
+# which crossed the channel three times and missed setup by 74.3 ps at SS in the derivative's top
+# (run R46). Fixed in the west region, only the compare with the strip length register crosses it,
+# and that register changes only with a write. Each pattern names registers without the escapes of
+# the database, and one that matches nothing stops the stage.
+if {[info exists west_input_registers]} {
+  set first_tile ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(BLOCK_NAMES) && [[$inst getBBox] xMin] == $tile_west} {
+      set first_tile $inst
+    }
+  }
+  lassign [[$first_tile findITerm in_valid] getAvgXY] found pin_x pin_y
+  set counter_x [expr {$tile_west - round(3.0 * $dbu)}]
+  set counters 0
+  foreach pattern $west_input_registers {
+    set matched 0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ ""} [$inst getName]]
+      if {[string match $pattern $name] && [string match *_reg $name] && [$inst getPlacementStatus] ne "FIRM"} {
+        fix_register $inst $counter_x $pin_y [expr {$counter_x - round(12.0 * $dbu)}]
+        lappend fixed $inst
+        incr matched
+      }
+    }
+    if {$matched == 0} {
+      utl::error FLW 54 "No register matches $pattern of the west input registers"
+    }
+    incr counters $matched
+  }
+  utl::info FLW 55 [format "%d input stage registers fixed beside tile 0's input pins at %.1f um" $counters \
+    [expr {$pin_y / double($dbu)}]]
+}
+
 # Fix the event registers of the counters beside the register file
 # Each counter takes its event from a register of the register file, which the placer put beside
 # whichever unit sends the event. The one for tile 3's late event stood beside tile 3, and its
