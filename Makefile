@@ -31,6 +31,9 @@ include flow/$(LEVEL).mk
 GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 # A product's own swap stage, flow/eco_swap_LEVEL_PRODUCT.tcl, takes the place of the level's
 ECO_SWAP_SCRIPT ?= $(firstword $(wildcard flow/eco_swap_$(LEVEL)_$(PRODUCT).tcl flow/eco_swap_$(LEVEL).tcl))
+# A product's own slew repair on the global routes, flow/global_route_repair_LEVEL_PRODUCT.tcl, ends
+# the tree stage where it exists
+GR_REPAIR_SCRIPT ?= $(wildcard flow/global_route_repair_$(LEVEL)_$(PRODUCT).tcl)
 export BUILD_DIR BLOCK_VIEW_DIR RTL_FILES MACRO_NAMES BLOCK_NAMES
 
 export FLOW_SDC
@@ -120,10 +123,11 @@ $(BUILD_DIR)/4_2_scan.odb: $(STAMPS)/scan
 
 # Clock tree and timing repair
 $(STAMPS)/cts: $(BUILD_DIR)/4_2_scan.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(wildcard flow/cts_$(LEVEL).tcl) $(SESSION) $(BUILD_DIR)/4_2_scan.odb
+	@$(STAMP) $@ flow/cts.tcl $(wildcard flow/cts_$(LEVEL).tcl) $(GR_REPAIR_SCRIPT) $(SESSION) $(BUILD_DIR)/4_2_scan.odb
 
 $(BUILD_DIR)/5_1_cts.odb: $(STAMPS)/cts
 	$(call stage,5_1_cts,openroad -no_init -no_splash -exit flow/cts.tcl)
+	$(if $(GR_REPAIR_SCRIPT),$(call stage,5_1_gr_repair,openroad -no_init -no_splash -exit $(GR_REPAIR_SCRIPT)))
 
 # Global and detailed routing, antennas and fill
 $(STAMPS)/route: $(BUILD_DIR)/5_1_cts.odb FORCE

@@ -575,6 +575,19 @@ The top's own logic grows only in the register file, which holds 8 x 32 more
 bits of Q-class table (about 300 flops and their read multiplexer). Its ceiling
 of 30,000 cells leaves room.
 
+The derivative's top fixes more registers before global placement than the
+released one: the input stage's row and column counters, its pad state, and the
+reset flop that synthesis merges with the first reset stage of the tile links
+stand in the west region beside tile 0's input pins. A strip boundary with a
+drain armed closes a loop in one cycle from the counters through the drain state
+and the port flops in the west region and back to the counters. Left free, the
+counters went beside the strip length register in the middle of the south
+channel, 183 to 195 um east of tile 0's west edge on the wider die, and that
+loop missed setup by 74.3 ps at SS (run R43). Fixed, only the compare with the
+strip length register, which changes only with a write, crosses the channel.
+The released top leaves them free: its counters stand 153 to 165 um from that
+edge, and it meets the loop.
+
 Pins and clock
 ~~~~~~~~~~~~~~
 
