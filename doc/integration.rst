@@ -12,7 +12,7 @@ the floorplan, clocking, budgets and power plan in *Design of prop_cluster*.
 Two revisions are delivered. A0 is the base build, and B0 is a hold and
 transition ECO of A0 that leaves its clock tree, macros, pins and power grid as
 they are. You receive the same set of views for each. On the RTL frozen at
-commit dc785f9, A0 and B0 of both levels are signed off (run R46). Release 1.1
+commit dc785f9, A0 and B0 of both levels are signed off (run R52). Release 1.1
 is superseded (rows V-2 and V-3 of *Design review of prop_cluster*). The tile's
 ``inj_entry`` is 64 bits wide, and its south edge has 71 pins.
 
@@ -423,7 +423,8 @@ The derivative at three mechanisms
 
 The derivative is the same RTL built with ``MECHANISMS`` = 3 (``make
 PRODUCT=m3``). It is a second product, not a revision of A0, and you integrate
-it as a block of its own. Everything above holds for it except what this section
+it as a block of its own. Both of its levels are signed off (run R52), and its
+release is deferred. Everything above holds for it except what this section
 gives.
 
 Ports and registers

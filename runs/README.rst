@@ -509,3 +509,58 @@ follows the table.
      - 0
      - 3,749.6 (``signoff``)
      - `R47 <r44_b0_rounds.rst>`_
+   * - R48
+     - 64391ec
+     - derivative top, R43's routed database: the three mend cells replaced by candidates and timed again
+     - probe in the flow's session, no routing change: BUFx2 RVT reads 45.2 to 45.5 ps at the address pins, every delay cell 86.8 ps or more
+     -
+     -
+     - 11.0 to 14.0 at the address pins with BUFx2
+     -
+     -
+     -
+     - `R48 <r48_derivative_top.rst>`_
+   * - R49
+     - 64391ec with trial scripts
+     - derivative top, counters and pad state fixed west of tile 0
+     - tree stage; stopped in routing
+     - -7.7
+     - -75.1
+     - +11.8
+     -
+     -
+     - 4,090.2 (tree stage)
+     - `R49 <r48_derivative_top.rst>`_
+   * - R50
+     - 1bb7e12
+     - derivative top, counters, pad state and merged reset flop fixed beside tile 0's input pins, BUFx2 mends, slew repair after hold repair, swap guard in ps
+     - routed; ``signoff --only slack,electrical``: slack met, 2 pins over 75 ps (89.2 ps)
+     - +21.9 (``signoff``)
+     - 0
+     - +10.3 (``signoff``)
+     - 0
+     -
+     - 4,090.6 (tree stage)
+     - `R50 <r48_derivative_top.rst>`_
+   * - R51
+     - de78c23
+     - derivative top, R50's tree stage with the slew repair on the global routes
+     - routed; ``signoff --only slack,electrical``: slack and electrical met (worst 72.0 ps); ``scripts/flat_timing.tcl`` passed at both levels
+     - +20.1 (``signoff``)
+     - 0
+     - +7.7 (``signoff``)
+     - 0
+     -
+     - 4,094.1 (after the repair on the global routes)
+     - `R51 <r48_derivative_top.rst>`_
+   * - R52
+     - 02cfc7e
+     - all six configurations, ``RECORD=1 make signoff`` in a clean clone from an empty build folder
+     - ``66 passed, 0 failed``: all six configurations ``SIGNOFF PASS``, every own check passed; the released layouts and the derivative's tile equal those of R40, R43 and R45, the derivative's top that of R51
+     - A0 tile +13.1, top +28.9; B0 tile +13.7, top +9.5; derivative tile +18.1, top +20.1
+     - 0
+     - A0 tile +2.5, top +12.5; B0 tile +3.0, top +6.2; derivative tile +2.2, top +7.7
+     - 0
+     - 0
+     - A0 tile 3,749.6, top 3,515.5; B0 tile 3,801.1, top 3,587.4; derivative tile 5,144.4, top 4,094.1
+     - `R52 <r48_derivative_top.rst>`_

@@ -31,19 +31,19 @@ prop_cluster_b0,timed_endpoints,23645
 prop_cluster_b0,wire_length_um,167961
 prop_cluster_m3,bench_cells_per_kcycle,1000
 prop_cluster_m3,bench_latency_cycles,1094
-prop_cluster_m3,cell_area_um2,4099.68
+prop_cluster_m3,cell_area_um2,4094.08
 prop_cluster_m3,core_area_um2,66177
 prop_cluster_m3,die_area_um2,68197.7
 prop_cluster_m3,excepted_endpoints,6050
 prop_cluster_m3,exceptions,12
-prop_cluster_m3,hold_slack_ns,-0.000807
+prop_cluster_m3,hold_slack_ns,0.007698
 prop_cluster_m3,max_delays_ns,10.943
 prop_cluster_m3,period_ns,0.943
-prop_cluster_m3,power_mw,332.735
-prop_cluster_m3,setup_slack_ns,-0.074347
+prop_cluster_m3,power_mw,332.574
+prop_cluster_m3,setup_slack_ns,0.020097
 prop_cluster_m3,synth_cells,22968
 prop_cluster_m3,timed_endpoints,25421
-prop_cluster_m3,wire_length_um,184046
+prop_cluster_m3,wire_length_um,188051
 prop_tile,bench_cells_per_kcycle,1000
 prop_tile,bench_latency_cycles,272
 prop_tile,cell_area_um2,3749.64

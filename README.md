@@ -20,20 +20,20 @@ pictures` the placed and routed pictures of each level in `doc/images/`.
 ## Status
 
 The RTL is frozen at commit dc785f9 (RTL freeze, below). `RECORD=1 make
-signoff` in a clean clone of commit 62cf0c2, with an empty HOME (run R46,
-`runs/r44_b0_rounds.rst`), signed off all four released configurations and the
-derivative's tile: `SIGNOFF PASS prop_tile: 28 passed`, `SIGNOFF PASS
-prop_cluster: 29 passed`, `SIGNOFF PASS prop_tile_b0: 29 passed`, `SIGNOFF PASS
-prop_cluster_b0: 30 passed` and `SIGNOFF PASS prop_tile_m3: 28 passed`. Every
-check of the project's own passed on A0 and B0. With `late_pair` on the tile's
-bench list, the tile's run passed again (R47, `SIGNOFF PASS prop_tile: 29
-passed`, compared with R46's record). The run reused the layouts that earlier
-runs in the same clone had built, where make's stamps found the content of their
-inputs unchanged, so it is not a release run with an empty build folder.
+signoff` in a clean clone with an empty build folder and an empty HOME (run
+R52, commit 02cfc7e, `runs/r48_derivative_top.rst`) signed off all six
+configurations and ended `66 passed, 0 failed`: `SIGNOFF PASS prop_tile: 28
+passed`, `SIGNOFF PASS prop_cluster: 29 passed`, `SIGNOFF PASS prop_tile_b0: 29
+passed`, `SIGNOFF PASS prop_cluster_b0: 30 passed`, `SIGNOFF PASS prop_tile_m3:
+28 passed` and `SIGNOFF PASS prop_cluster_m3: 29 passed`. Every check of the
+project's own passed on A0, B0 and the derivative. The released layouts came
+out the same as those that R46 signed off (A0 from R40 and R43, B0 from R45):
+the same DEF, netlist and extraction byte for byte, and GDS that differ only in
+their date stamps.
 
 Release 1.1 (156ba74, run R30) is superseded (rows V-2 and V-3 of
-`doc/design_review.rst`). No release has been made on the frozen RTL yet: the
-A0 and B0 layouts are signed off, and the derivative's top is open (below).
+`doc/design_review.rst`). No release has been made on the frozen RTL yet, and
+the derivative's release is deferred.
 
 A0 is the base stepping. B0 is the hold and transition ECO of A0 (10 ps of hold
 uncertainty, 75 ps of data transition), made by `make b0` on A0's routed
@@ -62,60 +62,60 @@ build. The last stage gives the driver of a net over 72 ps, a register or a
 port's driver too, its faster twin where hold allows. In R45 the tile took four
 rounds and the top three.
 
-`runs/signoff.csv` holds the figures of R46 for every configuration, written
+`runs/signoff.csv` holds the figures of R52 for every configuration, written
 by its runs with `--record`, which later runs compare with.
 
-Open items: the derivative's top (below). The top's B0 slew target of 60 ps touches
-about three times the instances of 65 ps, and a repair round after routing
-that would allow 65 ps was not built. The ECO's spacing obstructions and
-`check_ndr_spacing.tcl` cover M3 and above, not M1 and M2. The B0 limits files
-restate the locked A0 limits with the two B0 figures changed and are not
-themselves locked. The SRAM macros have only a typical view, so their timing
-carries a 10% derate and every figure that depends on them is an estimate. The
-top's DRC deck is run by `signoff` on a sample of its windows.
+Open items: the top's B0 slew target of 60 ps touches about three times the
+instances of 65 ps, and a repair round after routing that would allow 65 ps was
+not built. The ECO's spacing obstructions and `check_ndr_spacing.tcl` cover M3
+and above, not M1 and M2. The B0 limits files restate the locked A0 limits with
+the two B0 figures changed and are not themselves locked. The SRAM macros have
+only a typical view, so their timing carries a 10% derate and every figure that
+depends on them is an estimate. The top's DRC deck is run by `signoff` on a
+sample of its windows.
 
-Two weaknesses of the flow were found by reading it and are not mended, because
-mending them would lay out again the signed-off A0 top:
+Two weaknesses of the flow are not mended, because mending them would lay out
+again the signed-off A0 top:
 
-- The top's swap stage (`flow/eco_swap_prop_cluster.tcl`) converts a pin's hold
-  slack, which the timer gives in ps, as if it were in seconds, so its hold guard
-  of 10 ps stops a swap only where the slack is negative. A0's top met hold by
-  12.5 ps at sign-off with it.
+- The top's swap stage (`flow/eco_swap_prop_cluster.tcl`) lets a cell take its
+  faster twin with any positive hold slack at its pins in A0, the guard of 0 ps
+  that A0's top was laid out and signed off with (it met hold by 12.5 ps). The
+  derivative's top sets a guard of 10 ps in its settings.
 - Make's stamps name the tile's views only at the top's floorplan. A tile whose
   views change while the top's floorplan comes out the same leaves the top's
   placement, tree and routing as they were, and only the final database and
-  GDS are made again; `signoff` then times that top on the new views. This
-  happened to the derivative's top in R45.
+  GDS are made again; `signoff` then times that top on the new views. A release
+  run from an empty build folder is not exposed to it.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Tile latency, gap-free | at most 275 cycles | 272 | 272 | R46 |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 | R46 |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels | R46 |
-| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R46, and CI |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | 93% and 100% on both levels | R46, and CI |
-| Tile setup at SS | WNS 0 | +13.1 ps | +13.7 ps | R46 |
-| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.5 ps | +3.0 ps | R46 |
-| Top setup and hold | 0 ps | +28.9 ps and +12.5 ps | +9.5 ps and +6.2 ps | R46 |
-| Flat setup and hold, both levels | 0 ps | +13.1 ps and +2.5 ps | +9.5 ps and +3.0 ps | R46 (`scripts/flat_timing.tcl`) |
-| Maximum data transition | 100 ps (A0), 75 ps (B0) | tile 84.8 ps, top 93.0 ps at SS | tile 71.3 ps, top 72.0 ps at SS | R46 |
-| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps, top 55.6 ps, at SS | tile 44.6 ps, top 54.8 ps, at SS | R46 (`scripts/clock_slew.tcl`, every corner and mode) |
-| Tile clock pins apart | 10 ps at every corner | 4.8 ps at SS, 3.0 ps at FF | 5.9 ps at SS, 4.0 ps at FF | R46 (`scripts/flat_timing.tcl`) |
-| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.2 ps, top 24.6 ps | tile 12.3 ps, top 25.7 ps | R46 |
-| Tile register skew at SS | none set | 32.5 ps | 32.5 ps | R46 |
-| SLVT share | at most 35% | tile 3.4%, top 2.2% | tile 3.3%, top 2.3% | R46 (`scripts/check_targets.tcl`) |
-| B0 instances touched | at most 8% of A0's | | tile 2.40%, top 5.01% | R46 |
-| B0 hold cells | under 10% of cell area | | tile 4.17%, top 2.78% | R46 |
-| Routing | no fault | clean on both levels | clean on both levels | R46 |
-| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile | 54.7% as synthesized; routed tile 59.7%, top 26.0% | routed tile 60.3%, top 26.4% | R46 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
-| Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | frozen | R15, R46 |
-| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R46 |
-| Top channels | at most 12 um | 10.26 um | frozen | R15, R46 |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.35%, top 1.93%, together 2.17% (VDD) and 2.23% (VSS) | tile 0.36%, top 1.93%, together 2.18% (VDD) and 2.24% (VSS) | R46 (`signoff`, and `scripts/ir_total.py` for the sums) |
-| Power at the workload | | tile 61.6 mW, block 270.7 mW | tile 61.7 mW, block 271.2 mW | R46 |
+| Tile latency, gap-free | at most 275 cycles | 272 | 272 | R52 |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | 1,094 | R52 |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | 1,000 on both levels | R52 |
+| Coverage, lines and branches | 90% | tile 100% and 100%, top 100% and 99.6% | as A0 | R52, and CI |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 93% and 100% on both levels | 93% and 100% on both levels | R52, and CI |
+| Tile setup at SS | WNS 0 | +13.1 ps | +13.7 ps | R52 |
+| Tile hold at FF | 0 ps, with 5 ps (A0) or 10 ps (B0) of uncertainty | +2.5 ps | +3.0 ps | R52 |
+| Top setup and hold | 0 ps | +28.9 ps and +12.5 ps | +9.5 ps and +6.2 ps | R52 |
+| Flat setup and hold, both levels | 0 ps | +13.1 ps and +2.5 ps | +9.5 ps and +3.0 ps | R52 (`scripts/flat_timing.tcl`) |
+| Maximum data transition | 100 ps (A0), 75 ps (B0) | tile 84.8 ps, top 93.0 ps at SS | tile 71.3 ps, top 72.0 ps at SS | R52 |
+| Clock-net slew, every clock pin | 60 ps | tile 44.6 ps, top 55.6 ps, at SS | tile 44.6 ps, top 54.8 ps, at SS | R52 (`scripts/clock_slew.tcl`, every corner and mode) |
+| Tile clock pins apart | 10 ps at every corner | 4.8 ps at SS, 3.0 ps at FF | 5.9 ps at SS, 4.0 ps at FF | R52 (`scripts/flat_timing.tcl`) |
+| Port skew at port registers | 5% of the period, 47.15 ps | tile 12.2 ps, top 24.6 ps | tile 12.3 ps, top 25.7 ps | R52 |
+| Tile register skew at SS | none set | 32.5 ps | 32.5 ps | R52 |
+| SLVT share | at most 35% | tile 3.4%, top 2.2% | tile 3.3%, top 2.3% | R52 (`scripts/check_targets.tcl`) |
+| B0 instances touched | at most 8% of A0's | | tile 2.40%, top 5.01% | R52 |
+| B0 hold cells | under 10% of cell area | | tile 4.17%, top 2.78% | R52 |
+| Routing | no fault | clean on both levels | clean on both levels | R52 |
+| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile | 54.7% as synthesized; routed tile 59.7%, top 26.0% | routed tile 60.3%, top 26.4% | R52 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
+| Block outline | about 3.2:1 | 425.952 x 132.840 um, 3.21:1 | frozen | R15, R52 |
+| Die areas | tile 8,961 um², block 56,584 um² (goals) | met | met | R52 |
+| Top channels | at most 12 um | 10.26 um | frozen | R15, R52 |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.35%, top 1.93%, together 2.17% (VDD) and 2.23% (VSS) | tile 0.36%, top 1.93%, together 2.18% (VDD) and 2.24% (VSS) | R52 (`signoff`, and `scripts/ir_total.py` for the sums) |
+| Power at the workload | | tile 61.6 mW, block 270.7 mW | tile 61.7 mW, block 271.2 mW | R52 |
 
-The figures of the rows marked R46 are from run R46 on the frozen RTL; A0's
-layouts are those of R40 and R43, and B0's those of R45.
+The figures of the rows marked R52 are from run R52 on the frozen RTL, from an
+empty build folder, and equal R46's on the same layouts.
 
 ### The derivative at three mechanisms
 
@@ -127,45 +127,45 @@ ps of hold uncertainty, 75 ps of data transition) and to its own locked limits
 (`signoff/prop_tile_m3.limits.toml`, `signoff/prop_cluster_m3.limits.toml`). Its
 plan is the section *Derivative at three mechanisms* of `doc/plan.rst`, its
 review rows M3-1 to M3-8 of `doc/design_review.rst`, and its runs R31 to R39
-(`runs/r31_derivative.rst`) and R43 (`runs/r40_port_mends.rst`).
+(`runs/r31_derivative.rst`), R43 (`runs/r40_port_mends.rst`) and R48 to R52
+(`runs/r48_derivative_top.rst`).
 
-Release 1.2 is not made yet. The derivative was laid out again on the frozen
-RTL in R43, in the outlines of R38 (its tile core is kept, at 54.8% as
-synthesized). Its tile then took a threshold swap stage after its post-route
-ECO (`flow/eco_swap_prop_tile_m3.tcl`, R44 and R45), and is signed off:
-`SIGNOFF PASS prop_tile_m3: 28 passed` in R46, with every own check on it
-passing. The top is not: `SIGNOFF OPEN prop_cluster_m3: 27 passed; open:
-slack, electrical`, whose items `signoff/pending` lists, and the project's flat
-timing fails on it. The top misses setup by 74.3 ps between the input stage's
-row and column counters, whose cells the placer spread along long wires and
-whose registers hang on two trunks of the tree 90 ps apart, misses hold by 0.8
-ps at an injection buffer's address, and nine pins read up to 120.3 ps of
-transition. The A0 top meets the same logic with room. These are the
-derivative's open items; the top was not placed or routed again after R43.
+Release 1.2 is not made yet, and the derivative's release is deferred. Its tile
+keeps the core of R38 (54.8% as synthesized) and takes a threshold swap stage
+after its post-route ECO (`flow/eco_swap_prop_tile_m3.tcl`). Its top fixes the
+input stage's row and column counters, pad state and merged reset flop in the
+west region beside tile 0's input pins before global placement, repairs slew
+again after hold repair and on its global routes at the end of the tree stage
+(`flow/global_route_repair_prop_cluster_m3.tcl`), mends its last hold misses
+with BUFx2, and swaps thresholds after routing behind a hold guard of 10 ps
+(`flow/settings/prop_cluster_m3.tcl`). Both levels are signed off in R52,
+`SIGNOFF PASS prop_tile_m3: 28 passed` and `SIGNOFF PASS prop_cluster_m3: 29
+passed`, and every own check on them passed, the flat timing of the top with
+its four tiles included.
 
 | Target | Specification | Derivative | Run |
 |---|---|---|---|
-| Cells | tile at most 70,000, top's own at most 30,000 | tile 30,594 synthesized and 37,828 routed; top 22,968 synthesized and 31,446 routed | R46 |
+| Cells | tile at most 70,000, top's own at most 30,000 | tile 30,594 synthesized and 37,828 routed; top 22,968 synthesized and 31,463 routed | R52 |
 | SRAM macros | 4 x 6 + 2 = 26 | 26 | R31 |
 | Tile outline | 54% of the synthesized area with macros | core 87.264 x 125.010 um, die 87.264 x 129.330 um (11,285.9 um²), kept from R38 | R31, R43 |
 | Block outline | about 3.2:1, channels at most 12 um | 467.748 x 145.800 um (68,197.7 um²), 3.21:1, channels 10.368 um | R31, R43 |
-| Tile latency, gap-free | at most 275 cycles | 272 | R46 (`signoff` bench) |
-| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R46 (`signoff` bench) |
-| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R46, and CI |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | tile 100% and 100%, top 100% and 99.6%; 28 of 30 and 20 of 20 on both levels | R46 |
-| Tile setup and hold | 0 ps, 10 ps hold uncertainty | +18.1 ps and +2.2 ps | R46 (`signoff`) |
-| Top setup and hold | 0 ps | -74.3 ps and -0.8 ps, open | R46 (`signoff`) |
-| Maximum data transition | 75 ps | tile 71.5 ps; top 120.3 ps at SS, open | R46 |
-| Clock-net slew, every clock pin | 60 ps | tile 54.4 ps, top 44.5 ps, at SS | R46 (`scripts/clock_slew.tcl`) |
-| Tile clock pins apart | 10 ps at every corner | 3.1 ps at SS, 5.0 ps at FF | R46 (`scripts/flat_timing.tcl`) |
-| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.385% (VDD) and 0.364% (VSS); top 2.00% and 2.33% with pads every 36 um; together 2.39% and 2.69% | R46 (`signoff`, `scripts/ir_total.py`) |
-| SLVT share | at most 35% | tile 1.6%, top 3.7% | R46 (`scripts/check_targets.tcl`) |
-| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile as synthesized | 54.8% as synthesized; routed tile 62.6%, top 26.2% | R46 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
-| Power at the workload | | tile 76.8 mW, block 332.7 mW | R46 |
+| Tile latency, gap-free | at most 275 cycles | 272 | R52 (`signoff` bench) |
+| Port-to-port latency, gap-free | at most 1,106 cycles | 1,094 | R52 (`signoff` bench) |
+| Throughput | 1,000 cells per 1,000 cycles | 1,000 on both levels | R52, and CI |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | tile 100% and 100%, top 100% and 99.6%; 28 of 30 and 20 of 20 on both levels | R52 |
+| Tile setup and hold | 0 ps, 10 ps hold uncertainty | +18.1 ps and +2.2 ps | R52 (`signoff`) |
+| Top setup and hold | 0 ps | +20.1 ps and +7.7 ps | R52 (`signoff`) |
+| Maximum data transition | 75 ps | tile 71.5 ps, top 72.0 ps, at SS | R52 |
+| Clock-net slew, every clock pin | 60 ps | tile 54.4 ps, top 46.0 ps, at SS | R52 (`scripts/clock_slew.tcl`) |
+| Tile clock pins apart | 10 ps at every corner | 3.8 ps at SS, 7.8 ps at FF | R52 (`scripts/flat_timing.tcl`) |
+| Static IR drop | 0.5% tile, 2.5% top, 3% together | tile 0.385% (VDD) and 0.364% (VSS); top 2.00% and 2.33% with pads every 36 um; together 2.39% and 2.69% | R52 (`signoff`, `scripts/ir_total.py`) |
+| SLVT share | at most 35% | tile 1.6%, top 3.7% | R52 (`scripts/check_targets.tcl`) |
+| Utilization, cells and macros over the core (the top without its tiles) | 54% in the tile as synthesized | 54.8% as synthesized; routed tile 62.6%, top 26.1% | R52 (`scripts/check_floorplan.tcl`, `scripts/check_targets.tcl`) |
+| Power at the workload | | tile 76.8 mW, block 332.6 mW | R52 |
 
-![The derivative's routed top of run R43](doc/images/readme_prop_cluster_m3.png)
+![The derivative's routed top of run R52](doc/images/readme_prop_cluster_m3.png)
 
-The derivative's routed top of run R43: the same regions as the released top,
+The derivative's routed top of run R52: the same regions as the released top,
 with four taller tiles at a pitch of 97.632 um (`make readme-image
 LEVEL=prop_cluster PRODUCT=m3`).
 
@@ -245,7 +245,7 @@ with status 0 fails CI.
 |---|---|
 | `make synth LEVEL=prop_tile` | `build/prop_tile/1_synth.v` |
 | `make place LEVEL=prop_tile` | floorplan, power grid, placement, `build/prop_tile/4_place.odb` |
-| `make finish LEVEL=prop_tile` | scan, clock tree, routing, hold ECO, `6_final.odb` and `6_final.gds` (the top, and the derivative's tile with `flow/eco_swap_prop_tile_m3.tcl`, also take threshold swaps after the ECO) |
+| `make finish LEVEL=prop_tile` | scan, clock tree, routing, hold ECO, `6_final.odb` and `6_final.gds` (the top, and the derivative's tile with `flow/eco_swap_prop_tile_m3.tcl`, also take threshold swaps after the ECO, and the derivative's top ends its tree stage with a slew repair on the global routes, `flow/global_route_repair_prop_cluster_m3.tcl`) |
 | `make abstract` | the tile's LEF and one Liberty view per corner, each written in a session of its own from the routed tile and its parasitics (`ABSTRACT_SOURCE=4_2_scan` takes the placed and stitched tile, as CI does) |
 | `make finish LEVEL=prop_cluster` | the top to GDS, with the four tiles as macros |
 | `make b0 LEVEL=...` | the B0 ECO on the level's routed A0 database, into `build/LEVEL_b0/` (the top takes the B0 tile's views) |
@@ -272,9 +272,11 @@ beside the cluster's B0 ECO, and on `signoff/prop_cluster_b0.toml`. `RELEASE=1`
 makes each of them a release run (`--release`), which compares the figures with
 `runs/signoff.csv`, and `RECORD=1` renews that file instead. The checks of the
 project's own below cover what the command does not, and the last step writes
-the hand-off views. From a clean checkout the whole run, A0 and B0, took 161
-minutes on 15 cores (run R30, which had the machine to itself but for a CI run
-in its last two minutes); A0 alone took 88 minutes (run R23).
+the hand-off views. From an empty build folder the whole run, A0, B0 and the
+derivative, took 132 minutes on 15 cores (run R52). Its first 20 minutes were
+the tile's build and views, made by the same make commands just before `make
+signoff` started, and runs R50 and R51 of the derivative's top took 8 of the
+cores for its first 75 minutes.
 
 The derivative runs in a shell of its own beside A0 and B0, with its own build
 folders and `M3_THREADS` (default 8): both levels to GDS, `signoff run` on
