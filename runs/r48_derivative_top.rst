@@ -72,7 +72,11 @@ R49 and R50: the input stage's registers in the west region
 ``flow/global_place_prop_cluster.tcl`` now fixes the registers that a level
 lists in ``west_input_registers`` beside tile 0's input pins before global
 placement, and stops if a pattern matches no register. Only the derivative
-lists them. The derivative's settings also repair slew again after hold repair
+lists them. With a pattern that matches nothing added to the derivative's list
+(``u_input_stage.no_such_counter*``), the stage on R52's power-grid database
+stopped with ``[ERROR FLW-0054] No register matches u_input_stage.no_such_counter*
+of the west input registers`` ahead of global placement. The derivative's settings
+also repair slew again after hold repair
 (``repair_design_after_hold``), mend with BUFx2, and give the swap stage a
 72 ps slew target and a hold guard of 10 ps, now read in ps. The released top
 keeps the guard that it was signed off with, 0 ps.
