@@ -234,8 +234,8 @@ and a cut strap, the spacing check of the non-default rules on a wire laid at
 the layer's spacing beside a net with a double-spacing rule
 (`tests/cases/ndr_spacing`), and the hand-off check on eleven planted faults.
 It took 12 minutes on 15 cores in its last run (on 36229d1, in a clean clone
-with an empty HOME, with the machine to itself), most of it in the benches'
-mutant runs, and ended with `30 passed, 0 failed`. Every step that does not end
+with an empty HOME, beside a one-minute OpenROAD run in its first minutes), most
+of it in the benches' mutant runs, and ended with `30 passed, 0 failed`. Every step that does not end
 with status 0 fails CI.
 
 ## Build
